@@ -11,9 +11,9 @@ sends one 128-bit record a cycle into the west edge, and every tile leaves
 the east edge as 32 beats of eight RGBA8 pixels. The block is one flat
 level on ASAP7. It runs on ``clk_core`` at 900 MHz (1.111 ns), apart from
 the register port, which runs on ``clk_reg`` at 100 MHz, asynchronous to
-``clk_core``. It holds about 50,000 standard cells (estimate) and ten SRAM
-macros. The lane count ``LANES`` is the sizing parameter. It is 8, and
-section 13 gives what changes at 4.
+``clk_core``. It is planned at about 75,000 synthesized and 100,000
+placed standard cells, with ten SRAM macros. The lane count ``LANES`` is
+the sizing parameter. It is 8, and section 13 gives what changes at 4.
 
 Each record describes one Gaussian by its centre, its conic and a 16-bit
 mask of the 4x4-pixel subtiles it touches. Terms that depend only on a
@@ -961,7 +961,10 @@ the area is taken from the swapped netlist. The derivation at
 
 The plan's estimate above gave about 204 x 102 um. The first synthesis
 gave 75,005 cells and 11,372 um2 of scan-swapped cell area, so the same
-rule sets the outline at 246.24 x 123.12 um (runs/01, runs/02).
+rule sets the outline at 246.24 x 123.12 um (runs/01, runs/02). With the
+RTL frozen, the outline is fixed at these 456 rows, and the specification
+bounds it: a die area of at most 30,320 um\ :sup:`2` and a width over
+height between 1.99 and 2.01.
 
 10.2 Macros and regions
 -----------------------
@@ -1188,5 +1191,16 @@ terms. The items that change are below.
 
 The beat format at the east edge does not change. Note that at
 ``LANES = 4`` the latency budget exceeds the specification's limit of 96
-cycles, so only ``LANES = 8`` meets it. At the smaller outline the list
+cycles, so only ``LANES = 8`` meets it.
+
+13.1 Planned size
+-----------------
+
+The planned size is ``LANES = 8``, at about 75,000 synthesized and
+100,000 placed standard cells. It replaces the first estimate of 50,000
+placed cells, which four lanes would come nearer. Four lanes miss the
+latency bound (148 cycles against 96) and halve the throughput of eight
+pixel evaluations a cycle, so they are not used. The ceiling of 100,000
+synthesized cells stands. The first synthesis at eight lanes gave 75,005
+cells against the estimate (runs/01). At the smaller outline the list
 buffers (84 um) leave 5 um of the core's height beside them.

@@ -21,12 +21,14 @@ proc area_um2 {master} {
 # Outline
 # ----------------------------------------------------------------------------
 
-# Every DFFHQN flop becomes its SDFH twin in the scan step, so the outline is
-# sized for the twin's area.
-set target_utilization 0.53
-set cell_area  0.0
-set macro_area 0.0
-set flops      0
+# The outline is fixed at 456 rows, 246.24 x 123.12 um. It was sized at
+# the frozen RTL for 53% utilization of the scan-swapped cells and the
+# macros, and every DFFHQN flop becomes its SDFH twin in the scan step, so
+# the utilization below is taken from the twin's area.
+set rows           456
+set cell_area      0.0
+set macro_area     0.0
+set flops          0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -50,16 +52,17 @@ foreach library [$db getLibs] {
   }
 }
 set row_height  [expr {double([$site getHeight]) / $dbu}]
-set core_area   [expr {($cell_area + $macro_area) / $target_utilization}]
-set rows        [expr {int(ceil(sqrt($core_area / 2.0) / $row_height))}]
 set height      [expr {$rows * $row_height}]
 set width       [expr {2.0 * $height}]
+set utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
 
 puts [format "Outline: %d flops counted as scan flops" $flops]
-puts [format "Outline: cells %.1f um2, macros %.1f um2, at %.0f%% -> %.1f um2" \
-        $cell_area $macro_area [expr {100 * $target_utilization}] $core_area]
+puts [format "Outline: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 puts [format "Outline: %d rows, %.3f x %.3f um, utilization %.2f%%" \
-        $rows $width $height [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
+        $rows $width $height [expr {100 * $utilization}]]
+if {$utilization > 0.60} {
+  fail [format "the netlist fills %.1f%% of the fixed outline" [expr {100 * $utilization}]]
+}
 
 initialize_floorplan -die_area [list 0 0 $width $height] \
                      -core_area [list 0 0 $width $height] \
