@@ -91,18 +91,19 @@ set_max_delay 1111 -ignore_clock_latency -from [get_ports scan_in*]
 # =============================================================================
 # Resets
 # =============================================================================
-# Time the asserting reset through the synchronizers' asynchronous clears.
-# Synthesis sets TIME_RESET_ASSERTION to 0, because its estimate would start
-# every path behind those clears at the reset pin and report false misses.
-if {![info exists ::env(TIME_RESET_ASSERTION)] || $::env(TIME_RESET_ASSERTION)} {
-    set sta_preset_clear_arcs_enabled 1
-}
+# The asserting edge that passes a synchronizer's asynchronous clear is not
+# timed into the logic behind it, as the timer leaves clear-to-output arcs
+# by default. A reset pulse lasts at least four clock cycles, so a register
+# that takes the asserted reset one edge early or late, or goes metastable
+# on it, is reset again at the following edges. Timed, those arcs added
+# hold cells on the pin's net and set the worst setup path of the tree
+# stage, from the pin to the lanes' clock gate enables. The clears keep
+# their recovery and removal checks.
 
 # core_rst_n comes from a clk_core register outside the block and changes
 # at most 150 ps after the clock's mean arrival. Its paths into the
-# synchronizer, through the asserted clear to the logic behind, and to the
-# forced west_ready and east_valid are timed against clk_core, the last two
-# with the ports' own output budgets.
+# synchronizer's clears and to the forced west_ready and east_valid are
+# timed against clk_core, the last two with the ports' own output budgets.
 set_input_delay {*}$core_outside -max 150 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0   [get_ports core_rst_n]
 
@@ -178,8 +179,8 @@ set to   [get_cells u_core_in_reset_sync.stage1_q*]
 set_max_delay 1111 -ignore_clock_latency -from $from -to $to
 set_false_path -hold -from $from -to $to
 
-# The asserting core reset also reaches that synchronizer from the pin,
-# through the clear of u_core_reset_sync or through the scan bypass
+# The core reset also reaches that synchronizer from the pin through the
+# scan bypass, an arc that the case analysis of test_mode leaves timed
 set from [get_ports core_rst_n]
 set_max_delay 1111 -ignore_clock_latency -from $from -to $to
 set_false_path -hold -from $from -to $to

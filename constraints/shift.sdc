@@ -93,12 +93,14 @@ set_output_delay {*}$reg_outside  -min 0    $scan_reg_outputs
 # =============================================================================
 # Resets
 # =============================================================================
-# Time the asserting reset through the synchronizers' asynchronous clears.
-# Synthesis sets TIME_RESET_ASSERTION to 0, because its estimate would start
-# every path behind those clears at the reset pin and report false misses.
-if {![info exists ::env(TIME_RESET_ASSERTION)] || $::env(TIME_RESET_ASSERTION)} {
-    set sta_preset_clear_arcs_enabled 1
-}
+# The asserting edge that passes a synchronizer's asynchronous clear is not
+# timed into the logic behind it, as the timer leaves clear-to-output arcs
+# by default. A reset pulse lasts at least four clock cycles, so a register
+# that takes the asserted reset one edge early or late, or goes metastable
+# on it, is reset again at the following edges. Timed, those arcs added
+# hold cells on the pin's net and set the worst setup path of the tree
+# stage, from the pin to the lanes' clock gate enables. The clears keep
+# their recovery and removal checks.
 
 # The tester drives core_rst_n and reg_rst_n from its clocks, and each
 # reaches its domain's flops through the scan bypass. They keep the
@@ -175,8 +177,8 @@ set to   [get_cells u_core_in_reset_sync.stage1_q*]
 set_max_delay 1111 -ignore_clock_latency -from $from -to $to
 set_false_path -hold -from $from -to $to
 
-# The asserting core reset also reaches that synchronizer from the pin,
-# through the clear of u_core_reset_sync or through the scan bypass
+# The core reset also reaches that synchronizer from the pin, through the
+# scan bypass
 set from [get_ports core_rst_n]
 set_max_delay 1111 -ignore_clock_latency -from $from -to $to
 set_false_path -hold -from $from -to $to

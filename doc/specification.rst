@@ -499,8 +499,8 @@ A fresh flag for each group of each half stands in for clearing the
 framebuffer. All flags of a half are set at reset and when the half is
 freed. A slot reads and clears the flag of its group at issue and carries
 it to the lanes, which then read ``T = 2048`` and ``C = 0`` in place of
-the SRAM word. No SRAM word is read before it is written, and no clearing
-write competes with blending.
+the SRAM word. No SRAM word's content is used before it is written, and no
+clearing write competes with blending.
 
 Every lane writes its word back for every issued group, unchanged where
 alpha is dropped or the pixel is saturated. One flag per group can clear
@@ -712,8 +712,13 @@ The setup uncertainty is 33 ps on ``clk_core`` and 300 ps on ``clk_reg``,
 and the hold uncertainty is 8 ps on both. Each lane and the list buffer's
 registers run on a gated clock from a ``clock_gate``. The lane's gate also
 clocks its framebuffer, while the list buffer's SRAMs may stay on
-``clk_core``. The ``clk_core`` tree enters at the north edge centre, and
-``clk_reg`` has a small tree at the register block.
+``clk_core``. A framebuffer's read port is enabled only at the edges at
+which it samples the read of an issued group or of a drain read. A lane's
+clock gate is enabled only while the core is in reset or while the lane
+holds a broadcast, a drain read or a result in its pipeline, so a lane
+with no work receives no clock edge. Neither rule can be seen at the
+ports, and both save power alone. The ``clk_core`` tree enters at the
+north edge centre, and ``clk_reg`` has a small tree at the register block.
 
 Each domain has an active-low reset pin, ``core_rst_n`` and ``reg_rst_n``,
 driven from a register on the domain's clock, so that it changes only just
@@ -752,7 +757,8 @@ A core reset alone discards every record and tile in flight, including a
 tile that is partly sent east. It clears the counters, marks the core's
 configuration invalid, sets every fresh flag and clears every saturation
 flag. No partial tile leaves afterwards, and the first tile after the reset
-uses half 0. The sort unit and the compositor are not reset with the
+uses half 0, although which half a tile uses is not visible at the ports.
+The sort unit and the compositor are not reset with the
 core, so the core realigns with both. At the west port it discards every
 record after the reset until one with ``tile_start`` set, which starts
 the first tile. The discarded records count as accepted and do nothing

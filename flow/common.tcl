@@ -74,6 +74,71 @@ proc save_checkpoint {name} {
   write_verilog $::results/$name.v
 }
 
+# Names of the instances now in the design, and those added since, so that
+# each repair's cells can be listed by purpose
+proc instance_names {} {
+  set names [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+proc write_added_instances {before path {access w}} {
+  set channel [open $path $access]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      puts $channel [$inst getName]
+    }
+  }
+  close $channel
+}
+
+# A chain that ends on a synchronizer's first stage would carry a
+# metastable value to scan_out, so such a flop is moved off the end.
+proc safe_end {order} {
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {![string match *sync*stage1* [[lindex $order $index] getName]]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    fail "every flop of a chain is a synchronizer first stage"
+  }
+  set last [lindex $order $index]
+  return [concat [lreplace $order $index $index] [list $last]]
+}
+
+# Buffers and inverters left driving nothing after a rewiring are removed,
+# with whatever then drives nothing behind them
+proc remove_unloaded_buffers {} {
+  set removed 0
+  set pending 1
+  while {$pending} {
+    set pending 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+        continue
+      }
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL"} {
+        continue
+      }
+      set net [$output getNet]
+      if {$net ne "NULL" && ([$net getITermCount] > 1 || [$net getBTermCount] > 0)} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+      set pending 1
+    }
+  }
+  puts "Buffers left without loads and removed: $removed"
+}
+
 proc fail {message} {
   puts "ERROR: $message"
   exit 1

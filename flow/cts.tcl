@@ -28,10 +28,15 @@ buffer_ports -inputs -outputs
 
 # The scan outputs are left out above, because the constraints hold them
 # constant through their scan_en gates. Each gets a buffer of its own, kept
-# from the repairs.
+# from the repairs and placed 2 um inside its pin, so that the repairs can
+# still size and buffer the longer wire ahead of it.
+set dbu [$block getDbUnitsPerMicron]
 foreach port [get_ports scan_out*] {
+  set box [[$block findBTerm [get_full_name $port]] getBBox]
+  set x   [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set y   [expr {min(double([$box yMin]) / $dbu, [[$block getDieArea] dy] / double($dbu) - 2.0)}]
   set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets -of_objects $port] \
-                            -buffer_name scan_out_buffer]
+                            -location [list $x $y] -buffer_name scan_out_buffer]
   set_dont_touch $buffer
 }
 detailed_placement
@@ -142,8 +147,12 @@ proc leaf_nets {root} {
 }
 
 # Each SRAM gets a buffer of its own beside the leaf buffer nearest its
-# clock pin, fed from that buffer's input, so it is clocked with the
-# registers around it. Its two clock pins with their wire need a stronger
+# clock pin, fed from the input of the tree buffer one level above that
+# leaf buffer. The SRAM is then clocked about one tree level (25 ps at FF)
+# ahead of the registers around it, which covers most of the 50 ps hold
+# time of its inputs. Fed at the leaf level, these inputs took 2,400 hold
+# cells, while the paths into and out of the SRAMs keep over 400 ps of
+# setup slack at SS. Its two clock pins with their wire need a stronger
 # cell than a leaf's to stay under the 60 ps limit.
 set dbu               [$block getDbUnitsPerMicron]
 set sram_clock_buffer BUFx16f_ASAP7_75t_L
@@ -171,6 +180,10 @@ dict for {inst pins} $sram_clock_pins {
 
   set leaf_buffer [$nearest getInst]
   set feed        [[input_iterm $leaf_buffer] getNet]
+  set upper       [driver_iterm $feed]
+  if {$upper ne "NULL" && [is_tree_cell [[$upper getInst] getMaster]]} {
+    set feed [[input_iterm [$upper getInst]] getNet]
+  }
   set load_pins {}
   foreach pin $pins {
     set iterm [lindex $pin 0]
@@ -194,6 +207,71 @@ dict for {inst pins} $sram_clock_pins {
 
 detailed_placement
 connect_supplies
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+
+# The chains were stitched by place before the tree existed, so about a
+# third of their links joined flops on different leaf nets, whose skew took
+# 1,600 hold cells in shift. Each chain keeps its flops and its walk, but
+# the flops of one leaf net now follow each other, in the order in which
+# the walk first reaches that net.
+set chains {}
+set chain_file [open $results/scan_chains.txt]
+foreach line [split [read $chain_file] "\n"] {
+  if {[regexp {^chain (\d+) (\d+)$} $line -> chain length]} {
+    lappend chains {}
+  } elseif {[string trim $line] ne ""} {
+    set inst [$block findInst [string trim $line]]
+    if {$inst eq "NULL"} {
+      fail "scan flop [string trim $line] is missing"
+    }
+    lset chains end [concat [lindex $chains end] [list $inst]]
+  }
+}
+close $chain_file
+
+set leaf_links 0
+set report [open $reports/scan_chains.txt w]
+for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+  set order  [lindex $chains $chain]
+  set groups [dict create]
+  foreach inst $order {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set sorted {}
+  dict for {leaf members} $groups {
+    set sorted [concat $sorted $members]
+  }
+  set sorted [safe_end $sorted]
+
+  set head [[[lindex $order 0] findITerm SI] getNet]
+  set gate [$block findInst scan_out_gate_$chain]
+  if {$gate eq "NULL"} {
+    fail "no scan_out_gate_$chain"
+  }
+  foreach inst $order {
+    [$inst findITerm SI] disconnect
+  }
+  set previous $head
+  foreach inst $sorted {
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  [$gate findITerm A] disconnect
+  [$gate findITerm A] connect $previous
+  incr leaf_links [expr {[dict size $groups] - 1}]
+
+  puts $report "chain $chain [llength $sorted]"
+  foreach inst $sorted {
+    puts $report "  [$inst getName]"
+  }
+}
+close $report
+puts "Scan links between leaf nets: $leaf_links"
+remove_unloaded_buffers
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Scan enable and test mode
@@ -329,40 +407,45 @@ detailed_placement
 estimate_parasitics -placement
 report_stage "repair hold"
 
-# A new cell counts where the chain of new cells behind it ends: at an SRAM
-# input, at a scan input (shift) or elsewhere.
-proc hold_cell_target {inst added} {
-  set pending [list $inst]
-  set seen    [dict create]
-  set target  other
-  while {[llength $pending] > 0} {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {[dict exists $seen [$current getName]]} {
-      continue
-    }
-    dict set seen [$current getName] 1
-    foreach output [$current getITerms] {
-      if {[[$output getMTerm] getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} {
-        continue
-      }
-      foreach load [[$output getNet] getITerms] {
-        if {[[$load getMTerm] getIoType] ne "INPUT"} {
-          continue
-        }
-        set load_inst [$load getInst]
-        if {[[$load_inst getMaster] isBlock]} {
-          return sram
-        }
-        if {[string match SDFH* [[$load_inst getMaster] getName]] && [[$load getMTerm] getName] eq "SI"} {
-          set target shift
-        } elseif {[dict exists $added [$load_inst getName]]} {
-          lappend pending $load_inst
-        }
-      }
+# ----------------------------------------------------------------------------
+# Hold cells by start and end point
+# ----------------------------------------------------------------------------
+
+# Each new cell is charged to the earliest hold path through it over the
+# three scenes, by the class of that path's start and end points.
+proc pin_class {pin role} {
+  if {[get_property $pin is_port]} {
+    set name [get_full_name $pin]
+    switch -glob -- $name {
+      core_rst_n  { return core_rst_n }
+      reg_rst_n   { return reg_rst_n }
+      west_*      { return west_port }
+      east_*      { return east_port }
+      reg_*       { return register_port }
+      scan_*      -
+      test_mode   { return scan_port }
+      default     { return other_port }
     }
   }
-  return $target
+  set inst   [get_cells -of_objects $pin]
+  set master [get_property $inst ref_name]
+  set port   [get_property $pin lib_pin_name]
+  if {[string match fake* $master]} {
+    return sram
+  }
+  if {$role eq "start"} {
+    return register
+  }
+  if {[string match ICG* $master]} {
+    return clock_gate
+  }
+  switch -- $port {
+    SI      { return register_scan_in }
+    D       { return register_data }
+    RESETN  -
+    SETN    { return register_clear }
+    default { return register_$port }
+  }
 }
 
 set added [dict create]
@@ -371,16 +454,68 @@ foreach inst [$block getInsts] {
     dict set added [$inst getName] $inst
   }
 }
-set hold_counts [dict create sram 0 shift 0 other 0]
+
+set hold_list [open $reports/hold_cells.txt w]
+puts $hold_list [join [dict keys $added] "\n"]
+close $hold_list
+
+set hold_classes [dict create]
+set hold_starts  [dict create]
+set hold_ends    [dict create]
 dict for {name inst} $added {
-  dict incr hold_counts [hold_cell_target $inst $added]
+  set input NULL
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] eq "INPUT" && [$iterm getNet] ne "NULL"} {
+      set input $iterm
+      break
+    }
+  }
+  set class "unknown unknown"
+  if {$input ne "NULL"} {
+    set worst_path  ""
+    set worst_slack 1e30
+    foreach {scene sdc role} $scenes {
+      set paths [find_timing_paths -through [get_pins $name/[[$input getMTerm] getName]] \
+                                   -path_delay min -scenes $scene -group_path_count 1]
+      foreach path $paths {
+        set slack [get_property $path slack]
+        if {$slack < $worst_slack} {
+          set worst_slack $slack
+          set worst_path  $path
+        }
+      }
+    }
+    if {$worst_path ne ""} {
+      set start_pin [get_property $worst_path startpoint]
+      set end_pin   [get_property $worst_path endpoint]
+      set class [list [pin_class $start_pin start] [pin_class $end_pin end]]
+      dict incr hold_starts [get_full_name $start_pin]
+      dict incr hold_ends   [get_full_name $end_pin]
+    }
+  }
+  dict incr hold_classes $class
+}
+
+proc print_top {channel title counts limit} {
+  puts $channel $title
+  set rows [lsort -integer -decreasing -index 1 [lmap {key value} $counts {list $key $value}]]
+  foreach row [lrange $rows 0 [expr {$limit - 1}]] {
+    puts $channel [format "  %6d  %s" [lindex $row 1] [lindex $row 0]]
+  }
 }
 
 set hold_report [open $reports/hold_buffers.rpt w]
-puts $hold_report [format "hold_cells_total      %d" [dict size $added]]
-puts $hold_report [format "hold_cells_sram       %d" [dict get $hold_counts sram]]
-puts $hold_report [format "hold_cells_shift      %d" [dict get $hold_counts shift]]
-puts $hold_report [format "hold_cells_other      %d" [dict get $hold_counts other]]
+puts $hold_report [format "hold_cells_total  %d" [dict size $added]]
+puts $hold_report ""
+puts $hold_report [format "%-18s %-22s %7s" start end cells]
+foreach row [lsort -integer -decreasing -index 2 \
+               [lmap {key value} $hold_classes {list {*}$key $value}]] {
+  puts $hold_report [format "%-18s %-22s %7d" {*}$row]
+}
+puts $hold_report ""
+print_top $hold_report "Start points with the most hold cells" $hold_starts 15
+puts $hold_report ""
+print_top $hold_report "End points with the most hold cells" $hold_ends 15
 close $hold_report
 puts [read [open $reports/hold_buffers.rpt]]
 

@@ -9,6 +9,7 @@ load_checkpoint 8_route
 set block   [ord::get_db_block]
 set reports $results/9_eco
 file mkdir $reports
+close [open $reports/hold_cells.txt w]
 
 # ----------------------------------------------------------------------------
 # Corners and modes
@@ -225,7 +226,9 @@ while {[failing] && $rounds < 3} {
   puts "Clock drivers upsized: [upsize_clock_drivers $clock_slew_target]"
   repair_design
   repair_timing -setup -skip_vt_swap
+  set names_before_hold [instance_names]
   repair_timing -hold -hold_margin 2
+  write_added_instances $names_before_hold $reports/hold_cells.txt a
 
   detailed_placement
   connect_supplies

@@ -15,8 +15,10 @@ file mkdir $reports
 # ----------------------------------------------------------------------------
 
 # Plain fillers only: the decap cells carry M1 shapes that can break the
-# spacing to wires routed before them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# spacing to wires routed before them. Gaps beside SLVT cells take the SLVT
+# fillers, whose implant matches theirs.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 connect_supplies
 
 # ----------------------------------------------------------------------------

@@ -68,7 +68,11 @@ report_stage "repair_design"
 
 # LVT cells are sized and buffered first. Only paths that still fail may
 # then move to SLVT, whose share of the cells the specification caps.
-repair_timing -setup -skip_vt_swap
+# The repair changes only the cells of failing paths. Sizing all cells
+# together, as it does by default before routing, added 14,500 buffers and
+# upsized 17,700 cells on paths that met, whose shorter early paths then
+# took hold buffers, for 3 ps less setup slack at global routing.
+repair_timing -setup -skip_vt_swap -few_cells
 detailed_placement
 estimate_parasitics -placement
 report_stage "repair LVT"

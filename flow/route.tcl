@@ -248,7 +248,9 @@ if {[lindex [scene_slack func_slow max] 0] < 0} {
   bar_cells $slvt_pattern
 }
 
+set names_before_hold [instance_names]
 repair_timing -hold -hold_margin 5
+write_added_instances $names_before_hold $reports/hold_cells.txt
 detailed_placement
 connect_supplies
 global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt

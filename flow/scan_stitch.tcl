@@ -123,21 +123,6 @@ proc chain_order {insts} {
   return [concat [walk $west 1] [walk $east 0]]
 }
 
-# A chain that ends on a synchronizer's first stage would carry a
-# metastable value to scan_out, so such a flop is moved off the end.
-proc safe_end {order} {
-  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-    if {![string match *sync*stage1* [[lindex $order $index] getName]]} {
-      break
-    }
-  }
-  if {$index < 0} {
-    fail "every flop of a chain is a synchronizer first stage"
-  }
-  set last [lindex $order $index]
-  return [concat [lreplace $order $index $index] [list $last]]
-}
-
 # Chains 0 to 6 share the clk_core flops in strips from west to east, and
 # their lengths differ by one at most.
 set core_flops {}

@@ -5,7 +5,9 @@
 CHECKS_DIR     = build/checks
 CHECK_CASES    = $(CHECKS_DIR)/cases
 CHECK_NETLIST ?= $(if $(wildcard $(RESULTS)/final.v),$(RESULTS)/final.v,$(RESULTS)/6_place.v)
-CHECK_CHAINS  ?= $(RESULTS)/scan_chains.txt
+# The clock tree stage reorders the chains by leaf net, so the final netlist
+# takes that stage's list
+CHECK_CHAINS  ?= $(if $(wildcard $(RESULTS)/final.v),$(RESULTS)/7_cts/scan_chains.txt,$(RESULTS)/scan_chains.txt)
 CHECK_CELLS    = $(CHECKS_DIR)/kit_cells.v
 CHECK_SIM      = $(SIM) $(SIM_THREADS)
 CHECK_TIMEOUT ?= 600
