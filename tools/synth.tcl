@@ -66,8 +66,7 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 # =============================================================================
 # Constraints
 # =============================================================================
-set ::env(CORNER_ROLE)          slow
-set ::env(TIME_RESET_ASSERTION) 0
+set ::env(CORNER_ROLE) slow
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
 # =============================================================================
