@@ -279,11 +279,13 @@ detailed_placement
 
 # Both ports are held by case analysis in every mode, so the timer gives
 # their nets no slew and repair passes them by, while sign-off holds them to
-# the 90 ps limit. Their repair runs here with the case analysis lifted,
-# and with a margin for the extracted wires. The modes below start afresh.
+# the 90 ps limit. Their repair runs here with the case analysis lifted.
+# It keeps no margin: a margin of 20% applies to every net and added 2,600
+# buffers, while the ECO stage repairs the few nets that the extracted
+# wires take over the limit. The modes below start afresh.
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
-repair_design -slew_margin 20
+repair_design
 detailed_placement
 
 # ----------------------------------------------------------------------------

@@ -43,6 +43,15 @@ foreach {scene sdc role} $scenes {
 }
 set ::env(CORNER_ROLE) slow
 
+# Sign-off's extraction read the scan enable's long nets up to 3.5 ps
+# slower than this one, and a pin at 88.7 ps here was at 92.1 ps there. The
+# ECO therefore holds data nets to 85 ps, 5 ps inside the grade's limit.
+set eco_data_slew_limit 85
+foreach {scene sdc role} $scenes {
+  set_mode $scene
+  set_max_transition $eco_data_slew_limit [current_design]
+}
+
 # Both modes hold scan_en constant, and the timer then gives the enable's
 # nets no transition, so repair would never see a slow branch of its tree.
 # The slow functional scene lifts that case here. It adds only the short
