@@ -276,20 +276,148 @@ outcome.
        stage now upsizes the drivers of such nets.
      - ``make grade-timing``
 
-The tests of this round leave the points below open or only partly shown.
+4 Closure of the layout and the tests
+====================================
+
+The layout and the tests were then read for what a receiving team would
+reject: cells that the flow adds without a stated cause, mutants that the
+bench leaves alive, and figures that no goal judges. Each finding below
+comes with its failing case and the run that shows the change
+(runs/09).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 30 22
+
+   * - ID
+     - Case
+     - Outcome
+     - Change
+     - Test or run
+   * - R20
+     - Placement's setup repair sized every cell together. For 170
+       failing endpoints at 74 ps it added 14,500 buffers and upsized
+       17,700 cells on paths that met, and the faster early paths then
+       took 2,600 hold cells between registers.
+     - Held, fixed
+     - The repair changes only the cells of failing paths, and SLVT takes
+       the rest. Hold cells between registers fell to 295, the layout by
+       12,800 cells, and setup at global routing rose from +45.6 to
+       +60.9 ps at SS.
+     - runs/09
+   * - R21
+     - Each SRAM was clocked with the registers around it, so its inputs'
+       50 ps hold time took 2,480 hold cells, while the paths into and out
+       of the SRAMs keep over 400 ps of setup slack.
+     - Held, fixed
+     - Each SRAM hangs one tree level above its nearest leaf buffer, about
+       25 ps earlier at FF. The SRAM inputs took 1,055 hold cells.
+     - runs/09
+   * - R22
+     - The scan chains were stitched by place before the clock tree
+       existed. A third of their links joined flops on different leaf
+       nets, whose skew took 1,236 hold cells in shift.
+     - Held, fixed
+     - The tree stage reorders each chain so that the flops of one leaf
+       net follow each other (763 links between leaf nets remain). Scan
+       links took 283 hold cells, and the scan shift check passes on the
+       reordered chains.
+     - runs/09, ``make scan-shift``
+   * - R23
+     - The asserting reset was timed through the synchronizers'
+       asynchronous clears into all the logic behind them. Its hold cells
+       on the pin's branch lengthened the worst setup path of the tree
+       stage, from ``core_rst_n`` to the lanes' clock gate enables, to
+       +23.5 ps.
+     - Held, fixed
+     - The clear-to-output arcs are left untimed, as the timer does by
+       default. The four-cycle minimum reset pulse (specification,
+       section 7) resets again every register that takes the asserting
+       edge early, late or metastable. Recovery and removal at the clears
+       stay timed. Hold cells from the reset pins fell from 34 to 6.
+     - runs/09, sign-off timing
+   * - R24
+     - The repair of the scan enable's nets kept a 20% slew margin that
+       applies to every net, and added 2,600 buffers.
+     - Held, fixed
+     - The repair keeps no margin, and the ECO stage repairs the nets
+       that the extracted wires take over 90 ps.
+     - runs/09, ``make grade-timing``
+   * - R25
+     - Synthesis leaves about 7,300 inverters behind the QN outputs of
+       the flops. The kit's scan flop has only QN, each register must
+       hold the RTL's value for the proofs that pair registers, and most
+       readers are AND-OR cells that have no inverted input in the kit.
+     - Open
+     - None. A Q-output scan flop, which the kit lacks, or registers that
+       hold the complement, which the register-pairing proofs refuse,
+       would remove them.
+     - runs/09
+   * - R26
+     - Records that the core drops while it realigns after a core reset
+       count only in ``RECORDS_ACCEPTED``. A core that also counted them
+       as discarded, or added their subtiles to ``SUBTILES_ISSUED``,
+       passed the bench, which read those counters within ranges.
+     - Did not hold
+     - None in the design. The west cut rounds run with saturation off
+       and read every counter exactly (interface, section 3.3).
+     - ``core_reset``
+   * - R27
+     - The clamp of R17 also acts on a conic that is not positive
+       definite, where ``E`` is at or below 0 at every pixel. Only random
+       records compared with the model covered it.
+     - Did not hold
+     - None in the design. Conics with a = c = -1 or -infinity and
+       \|b\| of at most 0.5 are checked pixel by pixel at alpha 253,
+       against the formulas of section 3.8 and against the model.
+     - ``arithmetic``
+   * - R28
+     - A counter read that finds a snapshot outstanding after a core reset
+       waits in a state of its own. Nothing checked its latency bound, and
+       a mutant that sends the read back to the idle state passed every
+       run.
+     - Did not hold
+     - None. The read is acknowledged at E + 5, within E + 7 (interface,
+       section 5.2). The mutant differs only when ``reg_req`` falls before
+       ``reg_ack``, which the interface forbids, so it stays a survivor.
+     - ``registers``
+   * - R29
+     - A stuck framebuffer read enable (lane 6) and a stuck lane clock
+       gate enable (lane 2) survive the mutant check. Neither changes an
+       output: an extra read loads ``rd_q`` only in a cycle in which no
+       stage uses it, and an extra clock edge loads every valid bit with
+       the 0 it holds, while each data register is read only under its
+       own valid bit.
+     - Open
+     - The specification now states both rules (section 7). The bench
+       cannot see them, because it may not reach inside the design, so
+       both stay survivors, changing power alone.
+     - ``mutants`` in sign-off
+   * - R30
+     - The latency goal named ``bench_max_latency_cycles``, which the
+       bench does not print. The sign-off command derives it as the
+       largest ``latency_cycles`` over the runs, and judged it at 84
+       against 96, also with the limits as they were.
+     - Did not hold
+     - The goal now names ``bench_latency_cycles``, the worst tile of the
+       ``latency`` run.
+     - ``goals`` in sign-off
+
+The tests leave the points below open or only partly shown.
 
 * The bench cannot see which framebuffer half a tile uses, so the rule
   that the first tile after a core reset uses half 0 is shown only through
-  an exact image, not directly.
-* Records discarded while the core realigns are counted only in
-  ``RECORDS_ACCEPTED``, so software cannot tell how many a reset
-  discarded.
+  an exact image, which catches blending and draining in different halves
+  but not a consistent choice of the other half. The specification states
+  that the half is not visible at the ports.
+* Software cannot tell how many records a core reset discarded. Only a new
+  counter, an RTL change, would show it.
 * The checks of ``east_first`` on each transferred beat never failed on
   their own. In every broken design tried, the check made in every cycle
   failed first.
 * In R16 the bench holds the drain back with ``east_ready`` so that the
   waiting tile claims its half after the drain. It cannot see the claim
   itself.
-* The clamp of R17 also acts on a conic that is not positive definite,
-  which is outside the record's valid range, and paints every pixel of its
-  mask (specification, section 3.8).
+* The framebuffer read enable and the lane clock gate enable each leave a
+  surviving mutant that changes power alone (R29), and the counter-read
+  state leaves one that only a forbidden input shows (R28).
