@@ -14,7 +14,7 @@ from collections import defaultdict
 UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 1.0      # percentage points, at the floorplan
 ASPECT = 2.0
-ASPECT_TOLERANCE = 0.01          # relative
+ASPECT_TOLERANCE = 0.005         # relative, the goal of 1.99 to 2.01
 MIN_HALO_UM = 2.0
 CLOCK_CENTRE_TOLERANCE = 0.05    # share of the width, either side
 MACRO_ORIENTATIONS = {"N", "S", "FN", "FS"}
