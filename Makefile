@@ -172,21 +172,25 @@ signoff-ci:
 early: $(PLACED_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early -j $(THREADS)
 
-# The whole level from the sources to GDS, then the command, the own checks
-# on the final netlist and the grade's timing on the extracted layout. All
-# run even when an earlier one fails. SIGNOFF_ARGS=--record writes the
-# figures to runs/signoff.csv.
+# The whole level from the sources to GDS and the hand-off release, then the
+# command, the own checks on the final netlist, the grade's timing on the
+# extracted layout and the checks of the release. All run even when an
+# earlier one fails. SIGNOFF_ARGS=--record writes the figures to
+# runs/signoff.csv, and --release applies the release bars.
 SIGNOFF_ARGS ?=
 
 # A whole sign-off of this block needs about 36 GB at four cores, so its
 # core count is set apart from the flow's.
 SIGNOFF_THREADS ?= 4
 
-signoff: gds clock-report
+signoff: gds clock-report release
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(RESULTS)/final.v || status=1; \
 	$(MAKE) --no-print-directory grade-timing || status=1; \
+	$(MAKE) --no-print-directory check-handoff-sdc || status=1; \
+	$(MAKE) --no-print-directory check-pins || status=1; \
+	$(MAKE) --no-print-directory compare-model || status=1; \
 	exit $$status
 
 # =============================================================================

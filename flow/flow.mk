@@ -194,11 +194,13 @@ $(RESULTS)/final.gds: $(RESULTS)/final.def scripts/merge_gds.py
 # Clock-route report
 # ----------------------------------------------------------------------------
 
-CLOCK_REPORT = $(RESULTS)/final/clock_route.rpt
+# The routed layout that the report reads, a database or a DEF
+CLOCK_ROUTED ?= $(RESULTS)/final.odb
+CLOCK_REPORT ?= $(RESULTS)/final/clock_route.rpt
 
 clock-report: $(CLOCK_REPORT)
 
-$(CLOCK_REPORT): $(RESULTS)/final.odb scripts/clock_route_report.tcl
+$(CLOCK_REPORT): $(CLOCK_ROUTED) scripts/clock_route_report.tcl
 	@mkdir -p $(@D) $(FLOW_LOGS)
 	@ROUTED=$< REPORT=$@.next $(PNR) scripts/clock_route_report.tcl > $(FLOW_LOGS)/clock_report.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL)' $(FLOW_LOGS)/clock_report.log; \
@@ -207,8 +209,8 @@ $(CLOCK_REPORT): $(RESULTS)/final.odb scripts/clock_route_report.tcl
 	@mv $@.next $@
 	@cat $@
 
-# A copy of the final DEF with the longest M6 wire of the core root trunk
-# drawn again on M4 must fail the report, and name that net
+# A copy of the final DEF with the longest M6 or M7 wire of the core root
+# trunk drawn again on M4 must fail the report, and name that net
 BAD_TRUNK_DEF = $(RESULTS)/cases/clock_trunk_off_layer.def
 
 clock-report-bad: $(RESULTS)/final.def
@@ -228,64 +230,5 @@ clock-report-bad: $(RESULTS)/final.def
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-.PHONY: views
-
-export VIEWS  ?= build/views
-VIEW_LOGS      = $(VIEWS)/logs
-VIEW_CORNERS  ?= SS TT FF
-VIEW_MODES     = func shift
-VIEW_MODEL_SDC = $(VIEWS)/timing/func.sdc
-
-views: $(VIEWS)/rast_tile.gds $(VIEWS)/rast_tile.lef $(VIEWS)/rast_tile.v \
-       $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/rast_tile_$(corner).lib $(VIEWS)/rast_tile_$(corner).spef) \
-       $(foreach mode,$(VIEW_MODES),$(VIEWS)/rast_tile_$(mode).sdc) \
-       $(VIEWS)/rast_tile_pins.csv
-	@ls -l $^
-
-# One corner session at a time, since each holds the whole routed database
-.NOTPARALLEL: views
-
-$(VIEWS)/rast_tile.gds: $(RESULTS)/final.gds
-	@mkdir -p $(@D)
-	cp $< $@
-
-# The grade script goes inline, so that each mode's SDC stands alone
-$(VIEWS)/rast_tile_%.sdc: constraints/%.sdc constraints/grade.tcl
-	@mkdir -p $(@D)
-	sed -e '/^source constraints\/grade\.tcl/{r constraints/grade.tcl' -e 'd' -e '}' $< > $@.next
-	@if grep -q 'constraints/grade\.tcl' $@.next; then \
-	  echo "views: the grade script was not inlined into $@"; rm -f $@.next; exit 1; fi
-	@mv $@.next $@
-
-$(VIEW_MODEL_SDC): $(VIEWS)/rast_tile_func.sdc
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
-	@if [ $$(grep -c '^set_driving_cell' $<) -ne 1 ]; then \
-	  echo "views: expected one set_driving_cell line in $<"; rm -f $@; exit 1; fi
-
-$(VIEWS)/rast_tile_pins.csv: $(RESULTS)/final.def scripts/pin_map.py
-	@mkdir -p $(@D)
-	$(PYTHON) scripts/pin_map.py $< $@
-
-define view_session
-	@mkdir -p $(VIEW_LOGS)
-	@echo "views: corner $(1)"
-	@start=$$(date +%s); \
-	VIEW_CORNER=$(1) VIEW_SDC=$(VIEW_MODEL_SDC) $(PNR) flow/views.tcl > $(VIEW_LOGS)/$(1).log 2>&1 \
-	  || { tail -n 40 $(VIEW_LOGS)/$(1).log; rm -f $(VIEWS)/rast_tile_$(1).lib; \
-	       echo "views: corner $(1) failed, see $(VIEW_LOGS)/$(1).log"; exit 1; }; \
-	grep -E '^$(1) setup' $(VIEW_LOGS)/$(1).log; \
-	echo "views: corner $(1) done in $$(( $$(date +%s) - start )) s"
-endef
-
-VIEW_SESSION_INPUTS = flow/views.tcl $(RESULTS)/final.odb $(VIEW_MODEL_SDC)
-
-# The slow session writes the corner-free abstract and netlist as well
-$(VIEWS)/rast_tile_SS.lib $(VIEWS)/rast_tile_SS.spef $(VIEWS)/rast_tile.lef $(VIEWS)/rast_tile.v &: $(VIEW_SESSION_INPUTS)
-	$(call view_session,SS)
-
-$(VIEWS)/rast_tile_TT.lib $(VIEWS)/rast_tile_TT.spef &: $(VIEW_SESSION_INPUTS)
-	$(call view_session,TT)
-
-$(VIEWS)/rast_tile_FF.lib $(VIEWS)/rast_tile_FF.spef &: $(VIEW_SESSION_INPUTS)
-	$(call view_session,FF)
+# The views, the release and their checks
+include flow/release.mk

@@ -220,18 +220,27 @@ puts $report "Clock nets without wire: [llength $unwired]"
 foreach name $unwired {
   puts $report "  $name"
 }
-close $report
-puts [read [open $report_path]]
 
+# Verdict, in the report and on the console
+set verdict "PASS every trunk wire lies on [join $trunk_layers { and }]"
 foreach port $clock_ports {
   if {![dict exists $totals [list $port trunk nets]]} {
-    fail "$port has no trunk net"
+    set verdict "FAIL $port has no trunk net"
   }
 }
 if {[llength $unwired] > 0} {
-  fail "[llength $unwired] clock net(s) have no wire"
+  set verdict "FAIL [llength $unwired] clock net(s) have no wire"
 }
 if {[llength $off_layer] > 0} {
-  fail "[llength $off_layer] piece(s) of trunk wire lie off [join $trunk_layers { and }], see $report_path"
+  set verdict "FAIL [llength $off_layer] piece(s) of trunk wire lie off [join $trunk_layers { and }], see $report_path"
 }
-puts "PASS every trunk wire lies on [join $trunk_layers { and }]"
+puts $report ""
+puts $report "Verdict: $verdict"
+close $report
+puts [read [open $report_path]]
+
+if {[string match FAIL* $verdict]} {
+  puts $verdict
+  exit 1
+}
+puts $verdict
