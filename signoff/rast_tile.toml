@@ -166,3 +166,93 @@ reason = "cnt_select is formed only from the counter addresses 0x10 to 0x24, so 
 module = "east_if"
 text   = ["(take_held && !push_held) ? {1'b0, fill_q[ENTRIES-1:1]}", "read_ptr_q <= take_held ? read_ptr_next : read_ptr_q;"]
 reason = "a beat that finds the output register empty is loaded into it at once, so the queue holds beats only while the output register is full and take_held is never 1"
+
+# =============================================================================
+# Faults
+# =============================================================================
+# Each own check reads its bad input in place of the good file, in a copy of
+# the build. The copies run side by side, so each check gets one thread,
+# and -o keeps make from remaking the layout stages behind a file. Two are
+# planted only at a release: the scan shift simulation takes about four
+# minutes a run, and the pin agreement reads the views of make release.
+[[fault]]
+name    = "clock_trunk_off_layer"
+build   = "python3 tests/cases/clock_trunk_off_layer.py build/flow/final.def build/flow/final.def"
+command = "make clock-report CLOCK_ROUTED=build/flow/final.def CLOCK_REPORT=build/checks/clock_route.rpt -o build/flow/final.odb THREADS=1"
+says    = "piece(s) of trunk wire lie off M6 and M7"
+needs   = ["build/flow/final.def"]
+
+[[fault]]
+name    = "grade_no_aging"
+build   = "python3 tests/cases/grade_no_aging.py constraints/grade.tcl constraints/grade.tcl"
+command = "make grade-timing THREADS=1"
+says    = "grade_timing: FAIL func/SS/derates"
+needs   = ["build/flow/final.odb", "build/flow/final.v"]
+
+[[fault]]
+name    = "pin_wrong_edge"
+build   = "python3 tests/cases/pin_wrong_edge.py build/flow/6_place.def build/flow/6_place.def"
+command = "make check-layout -o build/flow/2_scan.odb -o build/flow/6_place.odb"
+says    = "FAIL pin edges"
+needs   = ["build/flow/2_scan.def", "build/flow/6_place.def"]
+
+[[fault]]
+name    = "reset_cut"
+build   = "python3 tests/cases/reset_cut.py $FLOW_HOME/platforms/asap7 build/flow/final.v build/flow/final.v"
+command = "make reset-x THREADS=1"
+says    = "reset_x: FAIL west_ready unknown in"
+needs   = ["build/flow/final.v"]
+
+[[fault]]
+name    = "scan_swapped"
+build   = "python3 tests/cases/scan_swapped.py build/flow/final.v build/flow/7_cts/scan_chains.txt build/flow/final.v"
+command = "make scan-shift THREADS=1"
+says    = "scan_shift: FAIL chains 0 3 in"
+needs   = ["build/flow/final.v"]
+release = true
+
+[[fault]]
+name    = "slvt_heavy"
+build   = "python3 tests/cases/slvt_heavy.py build/flow/final.v build/flow/final.v"
+command = "make slvt-share"
+says    = "SLVT is over the limit"
+needs   = ["build/flow/final.v"]
+
+[[fault]]
+name    = "lef_short_bus"
+build   = "python3 tests/cases/lef_short_bus.py build/release/rast_tile.lef build/release/rast_tile.lef"
+command = "make check-pins"
+says    = "pin_agreement: FAIL LEF east_data: bits 0 to 254"
+needs   = ["build/release/rast_tile.lef", "build/release/rast_tile.v", "build/release/rast_tile_physical.v",
+           "build/release/rast_tile_SS.lib", "build/release/rast_tile_TT.lib", "build/release/rast_tile_FF.lib"]
+release = true
+
+# =============================================================================
+# Release
+# =============================================================================
+# The text views and the manifest of release 1.0 equal those of the release
+# built from this layout. The manifest holds the sums of the GDS, SPEF,
+# netlists and Liberty as well.
+[[rebuilt]]
+committed = "release/1.0/rast_tile.lef"
+built     = "build/release/rast_tile.lef"
+
+[[rebuilt]]
+committed = "release/1.0/rast_tile_*.lib"
+built     = "build/release/rast_tile_*.lib"
+
+[[rebuilt]]
+committed = "release/1.0/rast_tile_*.sdc"
+built     = "build/release/rast_tile_*.sdc"
+
+[[rebuilt]]
+committed = "release/1.0/rast_tile_pins.csv"
+built     = "build/release/rast_tile_pins.csv"
+
+[[rebuilt]]
+committed = "release/1.0/rast_tile_clock_route.rpt"
+built     = "build/release/rast_tile_clock_route.rpt"
+
+[[rebuilt]]
+committed = "release/1.0/MANIFEST.sha256"
+built     = "build/release/MANIFEST.sha256"

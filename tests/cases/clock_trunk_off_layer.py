@@ -26,7 +26,8 @@ def main():
         print("no net %s in %s" % (NET, source))
         return 1
 
-    # The longest M6 segment of the net, and the line that starts its routing
+    # The longest M6 or M7 segment of the net, and the line that starts its
+    # routing. The root net may run almost wholly on M7.
     longest = None
     routed = None
     index = start
@@ -34,26 +35,26 @@ def main():
         line = lines[index]
         if routed is None and "+ ROUTED" in line:
             routed = index
-        found = re.search(r"M6\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", line)
+        found = re.search(r"(M6|M7)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(\S+)\s+(\S+)\s*\)", line)
         if found:
-            x1, y1 = int(found.group(1)), int(found.group(2))
-            x2 = x1 if found.group(3) == "*" else int(found.group(3))
-            y2 = y1 if found.group(4) == "*" else int(found.group(4))
+            x1, y1 = int(found.group(2)), int(found.group(3))
+            x2 = x1 if found.group(4) == "*" else int(found.group(4))
+            y2 = y1 if found.group(5) == "*" else int(found.group(5))
             length = abs(x2 - x1) + abs(y2 - y1)
             if longest is None or length > longest[0]:
-                longest = (length, x1, y1, x2, y2)
+                longest = (length, found.group(1), x1, y1, x2, y2)
         if line.rstrip().endswith(";"):
             break
         index += 1
     if longest is None or routed is None:
-        print("net %s has no routed M6 segment in %s" % (NET, source))
+        print("net %s has no routed M6 or M7 segment in %s" % (NET, source))
         return 1
 
     # The same segment is drawn again on M4, as a trunk that left its layers
-    length, x1, y1, x2, y2 = longest
+    length, layer, x1, y1, x2, y2 = longest
     lines.insert(routed + 1, "      NEW M4 ( %d %d ) ( %d %d )" % (x1, y1, x2, y2))
     open(target, "w").write("\n".join(lines))
-    print("copied a %d nm M6 segment of %s to M4 in %s" % (length, NET, target))
+    print("copied a %d nm %s segment of %s to M4 in %s" % (length, layer, NET, target))
     return 0
 
 
