@@ -1,6 +1,6 @@
-=====================================================
+=============================================
 Penobscot-RAST rasterizer tile: design review
-=====================================================
+=============================================
 
 1 Review of the plan
 ====================
@@ -277,7 +277,7 @@ outcome.
      - ``make grade-timing``
 
 4 Closure of the layout and the tests
-====================================
+=====================================
 
 The layout and the tests were then read for what a receiving team would
 reject: cells that the flow adds without a stated cause, mutants that the

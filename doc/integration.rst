@@ -1,6 +1,6 @@
-=====================================================
+=================================================
 Penobscot-RAST rasterizer tile: integration notes
-=====================================================
+=================================================
 
 1 Block
 =======
@@ -10,53 +10,191 @@ splats into 16x16-pixel tiles. It takes 128-bit records from the sort unit
 at its west edge and delivers each tile to the frame compositor at its
 east edge as 32 beats of 256 bits. A register port on its own clock holds
 the background colour, the saturation threshold and the counters. The
-outline is a 2:1 rectangle, long axis west to east, 246.24 x 123.12 um at
-``LANES = 8`` (runs/02). The ports and registers are
-specified in the interface specification, and the function in the
-specification.
+function is given in the specification, and every port and register in the
+interface specification.
 
-2 Clocks and resets
-===================
+The block contains eight lanes (``LANES = 8``), two ``fakeram_256x128``
+list buffers and eight ``fakeregfile_64x64`` framebuffers. Its outline is a
+246.24 x 123.12 um rectangle, long axis west to east, at 52.9%
+utilization at the floorplan. The routed block holds 87,062 standard
+cells, of which synthesis made 74,798 (runs/09, runs/10).
 
-The chip provides the clocks and resets below.
+The figures in these notes come from the layout of release 1.0 and its
+whole sign-off from a clean clone (runs/10), unless another run is named.
+Every check of that run passed but the outline's aspect goal, which the
+sign-off command cannot judge. Section 12 lists what stays open.
+
+2 Ports and protocols
+=====================
+
+2.1 West port
+-------------
+
+A record is transferred at every ``clk_core`` edge at which
+``west_valid`` and ``west_ready`` are both high. ``west_ready`` comes from
+a register, ANDed with the ``core_rst_n`` pin, and does not depend on
+``west_valid``. The sender may raise or drop ``west_valid`` in any cycle
+and need not hold a record until it is taken.
+
+The sender sends each tile's records together, sorted front to back. Two
+flags in the record mark the tile boundaries.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 14 20 66
+
+   * - Bit
+     - Flag
+     - Use
+   * - 127
+     - ``tile_start``
+     - 1 on the first record of a tile. After a core reset the block
+       discards records until one arrives with this bit set.
+   * - 126
+     - ``tile_end``
+     - 1 on the last record of a tile
+
+An empty tile is one record with a zero subtile mask and both flags set.
+The other fields are given in the interface specification, section 3.2.
+The block accepts one record a cycle until the list buffer's writing SRAM
+(256 records) is full, and a tile may be longer than that.
+
+2.2 East port
+-------------
+
+A beat is transferred at every ``clk_core`` edge at which ``east_valid``
+and ``east_ready`` are both high. Once ``east_valid`` is high, it and
+``east_data`` hold until the beat is transferred, unless a core reset drops
+``east_valid``. A tile leaves as 32 beats, and tiles leave in the order in
+which their records arrived.
+
+``east_first`` is a register that is high with beat 0 of every tile,
+between tiles and during a core reset. The compositor should restart its
+beat count on every beat transferred with ``east_first`` high. It then
+stays aligned through a core reset that cuts a tile short, and drops the
+short tile.
+
+``east_ready`` is the one functional input that is not registered at the
+edge. It drives the load enable of the east output register and the pop of
+the east FIFO in the same cycle, because a registered ready cannot keep one
+beat a cycle. The compositor should drive it from a flop near the
+boundary. It may make ``east_ready`` depend on ``east_valid``, since
+``east_valid`` does not depend on ``east_ready``.
+
+2.3 Register port
+-----------------
+
+The requester drives ``reg_req``, ``reg_write``, ``reg_addr`` and
+``reg_wdata`` from ``clk_reg`` and holds them until it samples ``reg_ack``
+high. ``reg_ack`` is a plain register and is high for one ``clk_reg``
+cycle for each request. A read's data is on ``reg_rdata`` in that cycle.
+The map and the latencies are given in the interface specification,
+sections 5 and 6.
+
+3 Clocks, modes and resets
+==========================
+
+3.1 Clocks
+----------
+
+The two clocks below are asynchronous to each other, and every crossing
+between them is inside the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Uncertainty
+   * - ``clk_core``
+     - 900 MHz (1.111 ns)
+     - 100 MHz
+     - Setup 33 ps, hold 8 ps
+   * - ``clk_reg``
+     - 100 MHz
+     - 100 MHz
+     - Setup 300 ps, hold 8 ps
+
+Both clocks enter at the north edge centre. ``clk_core`` must run whenever
+the counters are read. The block's clock insertion delay to its registers
+is part of the chip's clock balance, because the port budgets of section 4
+are measured from the clock's mean arrival at those registers. The
+``clk_core`` insertion delay is given below (runs/10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk_core`` insertion delay at the registers
+     - 242.4 ps
+     - 174.8 ps
+     - 142.5 ps
+
+The sign-off run measured 17.7 ps of clock skew and 7.1 ps of skew at the
+port registers.
+
+3.2 Modes
+---------
+
+The block has two modes, set by the pins below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 62
+
+   * - Mode
+     - ``scan_en``, ``test_mode``
+     - Use
+   * - ``func``
+     - Both held low
+     - Normal operation. The scan ports carry no function, and each
+       ``scan_out`` is constant.
+   * - ``shift``
+     - Both held high
+     - Scan shift with both clocks at 100 MHz. The reset synchronizers are
+       bypassed, and the reset pins act on the flops directly.
+
+3.3 Resets
+----------
+
+Each domain has an active-low reset pin. Either may be asserted alone, in
+any cycle, and the two may be released in either order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
 
    * - Pin
      - Requirement
-   * - ``clk_core``
-     - 900 MHz in ``func`` and 100 MHz in ``shift``. Setup uncertainty
-       33 ps, hold 8 ps. It must run whenever the counters are read.
-   * - ``clk_reg``
-     - 100 MHz in both modes, asynchronous to ``clk_core``. Setup
-       uncertainty 300 ps, hold 8 ps.
    * - ``core_rst_n``
-     - Active low, driven from a ``clk_core`` register, for at least four
-       ``clk_core`` cycles with the clock running. Input delay at most
-       150 ps.
+     - Driven from a ``clk_core`` register, so that it changes at most
+       150 ps after the clock's mean arrival (input delay 0 to 150 ps).
+       Held low for at least four ``clk_core`` cycles with the clock
+       running.
    * - ``reg_rst_n``
-     - Active low, driven from a ``clk_reg`` register, for at least four
-       ``clk_reg`` cycles with the clock running. Input delay at most
-       5.0 ns, as for the register port.
-   * - ``test_mode``, ``scan_en``
-     - Held low in ``func`` and high in ``shift``
+     - Driven from a ``clk_reg`` register, with the register port's budget
+       (input delay 0 to 5.0 ns). Held low for at least four ``clk_reg``
+       cycles with the clock running.
 
-The two resets are independent and may be asserted alone and released in
-either order. Each must come from a register on its own clock.
-``core_rst_n`` forces ``west_ready`` and ``east_valid`` low within the same
-cycle, and those paths are timed against the neighbours' edges, so its
-register must sit near the block. The input delays above are measured like the port
-budgets of section 3. Each reset is still released through a synchronizer
-inside the block.
+``core_rst_n`` forces ``west_ready`` and ``east_valid`` low in the cycle in
+which it falls, without waiting for an edge. Those paths are timed against
+the ports' own output budgets, so its register must sit near the block. A
+reset pin that changes at an arbitrary time could change these outputs
+inside a neighbour's setup window. Each reset is released through a
+two-flop synchronizer inside the block. What each port does during and
+after each reset is given in the interface specification, section 9.
 
-3 Port budgets
+4 Port budgets
 ==============
 
 The port budgets are below. They are the specification's limits, and they
-are measured from the clock's mean arrival at the block's registers, so
-the block's clock insertion delay is part of the chip's clock balance.
+are measured from the clock's mean arrival at the block's registers.
 
 .. list-table::
    :header-rows: 1
@@ -91,92 +229,280 @@ the block's clock insertion delay is part of the chip's clock balance.
 Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R``, and every
 output to drive a load of 10 fF. A stronger driver and a smaller load are
 safe. A weaker driver, a larger load or a longer wire must be buffered
-close to the pin or taken out of the budget outside.
+close to the pin or taken out of the budget outside. Inside the block,
+``east_ready`` has about 500 ps after its 560 ps budget. Every other
+functional output comes from a register, and every other functional input
+is registered at the edge.
 
-``east_ready`` is the one input that is not registered at the edge. It
-drives the load enable of the east output register and the pop of the
-east FIFO in the same cycle, because a registered ready cannot keep one
-beat a cycle. Inside the block it has about 500 ps after its 560 ps
-budget. The compositor should drive ``east_ready`` from a flop near the
-boundary. It may make ``east_ready`` depend on ``east_valid``, since
-``east_valid`` comes from a register and does not depend on
-``east_ready``. Every other functional output comes from a register, and
-every other functional input is registered at the edge.
+5 Pins, layers and power
+========================
 
-4 Pins and layers
-=================
+5.1 Pins
+--------
 
 The pins sit on the edges below, with the long axis west to east.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 86
+   :widths: 14 12 74
 
    * - Edge
+     - Layer
      - Pins
    * - West
+     - M4
      - ``west_valid``, ``west_data[127:0]``, ``west_ready``
    * - East
+     - M4
      - ``east_valid``, ``east_data[255:0]``, ``east_first``,
        ``east_ready``
    * - North
+     - M5
      - ``clk_core``, ``core_rst_n``, ``clk_reg``, ``reg_rst_n``,
        ``reg_req``, ``reg_write``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``,
        ``reg_ack``, ``reg_rdata[31:0]``, ``scan_en``, ``test_mode``,
        ``scan_in[7:0]``, ``scan_out[7:0]``
    * - South
+     -
      - None
 
-The pin map gives each pin's layer and position. The block's signals use
-M1 to M7 over its whole area, and M8 and M9 carry its supply, so chip
-signals are not routed over it. The supply pins are the vertical M9
-straps, which the chip's grid connects to from above.
+The pin map gives each pin's direction, layer, position and budget.
 
-The static IR drop limit of 3% per rail is the block's own, measured from
-its M9 pins. The drop of the chip's grid down to those pins adds to it and
-must fit the chip's share of the supply budget.
+5.2 Layers and supply
+---------------------
 
-5 Hand-off views
-================
-
-The Makefile builds the views below from the routed block. The README
-names the target.
+The block's signals use M1 to M7 over its whole area, and M8 and M9 carry
+its supply, so chip signals are not routed over it. Its clock trunks lie on
+M6 and M7 alone. The supply grid uses the layers below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 82
+   :widths: 14 86
+
+   * - Layer
+     - Use
+   * - M1, M2
+     - Standard-cell rails
+   * - M5
+     - Vertical straps, dense over the SRAMs to join their M4 supply bars
+   * - M6, M7
+     - Via stacks only
+   * - M8
+     - Horizontal straps, 1.6 um wide at a 10.8 um pitch
+   * - M9
+     - Vertical straps, 1.6 um wide at a 10.8 um pitch, which are the
+       ``VDD`` and ``VSS`` pins
+
+The chip's grid connects to the M9 straps from above. The static IR drop
+limit of 3% per rail (18.9 mV at 0.63 V) is the block's own, measured from
+its M9 pins at the slow corner in ``func``. The drop of the chip's grid down
+to those pins adds to it and must fit the chip's share of the supply
+budget. The sign-off run gave 1.37% (8.6 mV), an estimate because it rests
+on the SRAMs' assumed power (section 7).
+
+6 Scan
+======
+
+Scan is full. Every flop but the two of each reset synchronizer is a
+mux-scan flop, and the flops form eight chains. Chain ``n`` runs from
+``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 hold the ``clk_core``
+flops and are balanced, and chain 7 holds the ``clk_reg`` flops. The chains
+hold 12,111 flops in all: chains 0 to 4 hold 1,708 flops each, chains 5
+and 6 hold 1,707 and chain 7 holds 157 (runs/10). The clock tree stage
+orders the flops of each chain by leaf clock net. The flops have inverting outputs, so a
+chain inverts its data once for each flop. ``scan_en`` also drives the test
+enable of every clock gate, so every gated flop shifts. The chip's test
+controller connects eight chains for each tile, 32 for four tiles.
+
+7 SRAM models
+=============
+
+The kit's SRAM macros have abstract LEF views and a typical Liberty view
+alone. Sign-off therefore times them with 10% early and late derates in
+place of the 5% OCV, with the grade's aging on top at the slow corner, and
+takes their power as 1.2 mW for each ``fakeregfile_64x64`` and 3 mW for
+each ``fakeram_256x128``. Every figure that rests on them is an estimate.
+This covers the power, the IR drop and every timing path that starts or
+ends at a macro.
+
+8 Hand-off
+==========
+
+``make release`` builds the hand-off views from the routed block into
+``build/release/``. The text views and ``MANIFEST.sha256``, which holds the
+SHA-256 of every file of the hand-off, are kept in ``release/1.0/`` in the
+repository. The GDS, the netlists and the SPEF files stay out of the
+repository, and the manifest identifies them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
    * - View
      - Content
    * - GDS
-     - Layout of the block, merged with the standard-cell and macro
-       layouts of the kit
+     - Layout of the block, merged with the kit's standard-cell layouts.
+       The SRAMs are empty placeholder cells under their macro names, and
+       the SoC supplies their GDS.
    * - LEF
-     - Abstract with outline, signal pins, the M9 supply straps as pins,
-       and obstructions over the whole block on M1 to M9
+     - Abstract with the outline, the signal pins, the M9 supply straps as
+       pins, and obstructions over the whole block on M1 to M9
    * - Liberty
-     - Timing model of the block's ports in mode ``func``, one file for
-       each of the SS, TT and FF corners, each written with that corner
-       alone loaded
+     - Timing model of the ports in ``func`` with the grade's derates, one
+       file for each of the SS, TT and FF corners
    * - Netlist
-     - Verilog netlist of the routed block, with the scan chains stitched,
-       without supply pins, fill and tap cells
+     - Verilog netlist of the routed block with the scan chains stitched,
+       once with the physical-only cells (fill, tap, decap) and once
+       without them
    * - SPEF
-     - Parasitics extracted from the routed block
+     - Parasitics of the routed block, one file for each corner. The kit
+       has one set of extraction rules, so the three files are equal.
    * - SDC
-     - Constraints of both modes, ``func`` and ``shift``, with the grade
-       script written in. They still source the sign-off command's
-       ``sdc.tcl`` for the mean clock arrival of the port budgets
+     - Constraints of ``func`` and ``shift``, one file for each mode and
+       corner, with the grade's derates and transition limits written in.
+       The derates and the reference registers of the port budgets differ
+       by corner.
    * - Pin map
-     - Edge, layer and position of each pin
+     - Direction, edge, layer, position, clock domain and budget of each
+       pin
+   * - ``constraints/grade.tcl``
+     - The grade's derates, transition limits and clock trunk layers, as
+       the block's constraints source it
+   * - Clock-route report
+     - Trunk and leaf wire length per layer for each clock, with the
+       verdict that every trunk wire lies on M6 and M7
 
-The clock-route report, which gives the trunk wire length per layer, is
-delivered with the views. The SRAM macros have abstract, typical-only
-views in the kit, so every figure that rests on them, their power above
-all, is an estimate.
+The grade's late cell derates are below. Every corner derates cells and
+nets early by 0.95 (the SRAMs by 0.90) and nets late by 1.05.
 
-6 Bringing the tile up
-======================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Corner
+     - Standard cells, late
+     - SRAMs, late
+   * - SS (setup)
+     - 1.113 (1.05 x 1.06) on data and clock paths
+     - 1.166 (1.10 x 1.06)
+   * - FF (hold)
+     - 1.05 on data paths, 1.0815 (1.05 x 1.03) on clock paths
+     - 1.10
+
+The maximum transition is 90 ps on data nets and 60 ps on clock nets at
+the slow corner.
+
+The clock-route report of the sign-off layout gives the trunk wire below
+(runs/10).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 22 21 21
+
+   * - Clock
+     - Trunk nets
+     - M2 to M5 (um)
+     - M6 (um)
+     - M7 (um)
+   * - ``clk_core``
+     - 121
+     - 74.4
+     - 3,402.7
+     - 3,180.8
+   * - ``clk_reg``
+     - 2
+     - 0.9
+     - 38.5
+     - 13.6
+
+The trunk wire on M2 to M5 consists of short pieces within 3 um of the
+nets' own pins, which the report counts as the vias down to them. Its
+verdict is that every trunk wire lies on M6 and M7.
+
+8.1 Reading the views
+---------------------
+
+Each SDC holds plain SDC commands alone, with every port budget resolved
+against the register that carries the clock's mean arrival at that
+corner, so a timer reads it as it stands. Read with the hand-off netlist,
+the SPEF and the kit's Liberty, the six files reproduce the sign-off run's
+worst setup and hold slack of each mode and corner within 1 ps
+(``make check-handoff-sdc``, runs/10). The derates act only in a timer's
+on-chip-variation analysis, which OpenSTA uses by default.
+
+The kit's clock gate cells (``ICG*``) carry a condition on their falling
+clock arc. With ``scan_en`` held high in ``shift``, OpenSTA then passes no
+rising edge through a gate and leaves the registers behind it untimed.
+Every timing session of the release reads a run-time copy of the kit's
+sequential Liberty with that one condition removed, as sign-off does
+(``scripts/kit_liberty.py``). A chip that times the tile in OpenSTA or
+OpenROAD must read the kit's Liberty the same way.
+
+The Liberty models agree with flat timing of the same ports on the routed
+layout to within 2.7 ps for input setup and hold and for the late clock to
+output (``make compare-model``). Two limits remain. The model carries one,
+late clock-to-output arc, so hold at the chip on the tile's outputs reads
+up to 42.9 ps optimistic at FF (``east_first``) and must be timed flat
+with the netlist, the SPEF and the SDC. The functional bounds of
+``scan_in`` and ``core_rst_n``, which the SDC gives by
+``set_max_delay -ignore_clock_latency``, cannot be carried by a check arc,
+and the model's arc from ``core_rst_n`` to ``clk_reg`` must be cut or
+bounded as the block's SDC does.
+
+8.2 The grade script
+--------------------
+
+``constraints/grade.tcl`` applies the grade. It picks its derates by the
+corner role in ``SIGNOFF_ROLE`` or ``CORNER_ROLE`` (slow, typical or fast),
+and with neither set it applies both the slow and the fast role, the
+larger derate winning. Its derates include the 5% OCV, so they replace a
+chip's own OCV derates rather than add to them. It sets a maximum
+transition of 90 ps on the design and on each clock's data path and 60 ps
+on each clock's clock path, and names M6 and M7 as the clock trunk layers
+for the layout flow. At the chip it is sourced once a timing session,
+after the clocks are created and the Liberty is read, with the session's
+role set first. Tiles timed through their Liberty models already carry the
+derates in their arcs, so their instances take a cell derate of 1.0. The
+90 ps and 60 ps limits and the trunk layers apply to the chip's own nets
+in the same way.
+
+9 Results
+=========
+
+The sign-off figures of the block are below (runs/10). Slack is the worst
+over both modes unless a mode is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Setup slack, ``func``
+     - +82.2 ps
+     - +223.0 ps
+     - +255.6 ps
+   * - Setup slack, ``shift``
+     - +564.9 ps
+     - +687.5 ps
+     - +740.3 ps
+   * - Hold slack
+     - +23.5 ps
+     - +14.2 ps
+     - +7.4 ps
+
+The block's own timing check of the grade on the extracted layout gave
++74.6 ps of setup slack at SS and +8.3 ps of hold slack at FF, with a worst
+clock transition of 51.6 ps and a worst data transition of 84.9 ps at SS
+(runs/10). The power on the bench's sustained workload is 89.3 mW, of which
+59.1 mW is in the SRAMs, an estimate (section 7). The throughput is 0.9999
+of the rule, and a tile's last beat leaves 84 cycles after its last record
+is accepted, against a limit of 96.
+
+10 Bringing the tile up
+=======================
 
 The tile is brought up as follows:
 
@@ -188,15 +514,16 @@ The tile is brought up as follows:
 4. Wait until ``west_ready`` is high and four ``clk_reg`` periods have
    passed since the last write's acknowledge. A tile sent earlier may use
    the reset values.
-5. Send tiles. Reading ID (0x00) gives ``LANES`` in its low byte.
+5. Send tiles, the first with ``tile_start`` set. Reading ID (0x00) gives
+   ``LANES`` in its low byte.
 
 The register block sends its values to the core after every reset, so
-``west_ready`` rises even when no configuration is written. The bound
-on that delay after a core reset is given in the interface specification,
+``west_ready`` rises even when no configuration is written. The bound on
+that delay after a core reset is given in the interface specification,
 section 8.3.
 
-7 Use in the SoC
-================
+11 Use in the SoC
+=================
 
 The SoC carries four tiles. Each tile has its own sort-unit channel at its
 west edge and its own channel to the frame compositor at its east edge,
@@ -212,5 +539,53 @@ one tile, the tile discards records until the next one with
 ``tile_start`` set, and the compositor restarts its beat count on the
 next beat with ``east_first`` high and drops the short tile.
 
-Each tile brings eight scan chains, 32 in all, which the chip's test
-controller connects in ``shift``.
+12 Open items
+=============
+
+The block has the known misses and open items below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - Reason
+   * - The outline's aspect goal is not judged by sign-off
+     - The specification's goal divides ``width_um`` by ``height_um``,
+       figures that no sign-off check measures. The die is 246.24 x
+       123.12 um, a ratio of 2.000, which the project's placed-design
+       check holds within 1.99 to 2.01.
+   * - About 7,300 inverters stand behind the flops' QN outputs
+     - The kit's scan flop has only a QN output, and the proofs pair
+       registers by value, so synthesis keeps each register's value
+       (design review, R25).
+   * - SRAM figures are estimates
+     - The kit's SRAMs have typical-only, abstract views, so their power,
+       the IR drop and every path through them rest on assumed figures
+       (section 7).
+   * - Three mutants of the RTL survive the testbench
+     - A stuck framebuffer read enable and a stuck lane clock-gate enable
+       change the power alone, and no port shows them. A counter-read state
+       bit differs only when ``reg_req`` falls before ``reg_ack``, which the
+       interface forbids (runs/10, design review R28 and R29).
+   * - 2,080 of the 38,075 compare points between the final netlist and
+       the RTL rest on random cycles
+     - The equivalence check settled them by 20,000 random cycles, not by
+       a proof (runs/10).
+   * - The crossing check took the two crossings of kind ``other`` from
+       ``core_rst_n`` as listed
+     - It did not verify them, and it searched ``func`` alone (runs/10).
+   * - Behaviour after a core reset is shown only in part
+     - The testbench cannot see which framebuffer half the first tile after
+       a core reset uses, and shows it only through the image. Software
+       cannot tell how many records a core reset discarded, because they
+       count only in RECORDS_ACCEPTED.
+   * - The Liberty models' two limits
+     - Hold on the tile's outputs and the functional bounds of ``scan_in``
+       and ``core_rst_n`` must be timed flat (section 8.1).
+   * - The grade timing check extracts with the flow's own extractor
+     - Only its derates, limits and pin selection are independent of the
+       flow.
+   * - No own script repeats the skew and insertion delay at the port
+       registers or the utilization
+     - The sign-off command's clocks and placement checks judge them.

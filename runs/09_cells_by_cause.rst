@@ -3,9 +3,9 @@
    09_cells_by_cause.rst: the layout's added cells and hold cells by cause
    ---------------------------------------------------------------------------
 
-=====================================================
+========================================================
 Run 09: the layout's added cells and hold cells by cause
-=====================================================
+========================================================
 
 1 Run
 =====

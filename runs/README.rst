@@ -96,6 +96,24 @@ cells mean that the stage did not produce the figure.
      - 0
      - 0
      - 13,781
+   * - 09 added cells and hold cells by cause
+     - ``d547d9e``, ``556fd79``
+     - ECO, GDS, own checks
+     - +74.6
+     - 0
+     - +8.3
+     - 0
+     - 0 (router)
+     - 12,837
+   * - 10 whole sign-off and release 1.0 from a clean clone
+     - ``a1f1860``
+     - sign-off with the release bars
+     - +82.2
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 12,837
 
-The layout picture ``layout.png`` shows the routed layout of runs 07 and
-08.
+The layout picture ``layout.png`` shows the routed layout of runs 09 and
+10.

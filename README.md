@@ -15,38 +15,39 @@ trunks on M6 and M7).
 
 ![Routed layout, 246 x 123 um](runs/layout.png)
 
-The picture shows the routed layout of run 08: the list buffers in the
-west third, the framebuffers of lanes 0 to 3 along the north edge and of
-lanes 4 to 7 along the south edge.
+The picture shows the routed layout of runs 09 and 10: the list buffers in
+the west third, the framebuffers of lanes 0 to 3 along the north edge and
+of lanes 4 to 7 along the south edge.
 
 ## Targets and results
 
-The figures come from the layout built at commit `ded839b` and its whole
-sign-off, run 08 (`make signoff` on a clean clone of that commit), unless
-the row names another run. Slow corner is SS, 0.63 V, 100 C with 5% OCV and
-the aging derate; fast corner is FF with the clock-path aging derate.
+The figures come from the layout that a clean clone of commit `541c811`
+built and its whole sign-off with the release bars at `a1f1860`, which adds
+only the recorded figures (run 10), unless the row names another run. Slow corner is SS, 0.63 V,
+100 C with 5% OCV and the aging derate; fast corner is FF with the
+clock-path aging derate.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| clk_core | 900 MHz (1.111 ns) | met in both modes at SS, TT and FF | runs/08 |
-| Setup slack, func, SS / TT / FF | >= 0 | +66.7 / +205.6 / +241.1 ps | runs/08 |
-| Setup slack, shift, SS / TT / FF | >= 0 | +368.8 / +559.0 / +641.3 ps | runs/08 |
-| Hold slack, both modes, SS / TT / FF | >= 0 | +24.1 / +15.5 / +7.8 ps | runs/08 |
-| Grade derates on the extracted layout | setup and hold met with them | setup +59.0 ps at SS, hold +8.2 ps at FF, derates no weaker than the grade's | own check, runs/07 |
-| Throughput, rule/measured cycles | >= 0.98 | 0.9999 (24,073 / 24,075) | bench workload, runs/08 |
-| Latency, last record west to last beat east | <= 96 cycles | 84 cycles | bench latency, runs/08 |
-| Max transition, data / clock at SS | 90 ps / 60 ps | 80.7 ps / 51.4 ps (35.5 ps at TT in sign-off) | own check, runs/07 and runs/08 |
-| Clock trunks above the leaves | M6 and M7 only | 100% (clk_core 3,189 um M6, 2,907 um M7) | clock-route report, runs/07 |
-| Signal layers | M1 to M7 | M2 to M7 used, nothing on M8 and M9 | runs/08 |
-| Static IR drop per rail | <= 3% | 1.37% (8.6 mV), estimate | runs/08 |
-| Power on the workload | | 90.2 mW, estimate | runs/08 |
-| SLVT share | <= 28% of cells | 0% | own check, runs/08 |
-| Outline | 2:1, west to east, 53% at the start | 246.24 x 123.12 um, 52.9% | runs/07 |
-| Cells | about 50,000 (estimate), ceiling 100,000 | 74,798 synthesized, 102,463 placed and routed | runs/08 |
-| Router DRC, overflow | 0, 0 | 0, 0 | runs/07, runs/08 |
-| DRC and LVS | kit deck, no class beyond a stock block's | 0 judged markers, LVS clean | runs/08 |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | runs/08 |
-| Coverage, lines and branches | 90% | 100% and 100% with three reasoned exclusions | runs/08 |
+| clk_core | 900 MHz (1.111 ns) | met in both modes at SS, TT and FF | runs/10 |
+| Setup slack, func, SS / TT / FF | >= 0 | +82.2 / +223.0 / +255.6 ps | runs/10 |
+| Setup slack, shift, SS / TT / FF | >= 0 | +564.9 / +687.5 / +740.3 ps | runs/10 |
+| Hold slack, both modes, SS / TT / FF | >= 0 | +23.5 / +14.2 / +7.4 ps | runs/10 |
+| Grade derates on the extracted layout | setup and hold met with them | setup +74.6 ps at SS, hold +8.3 ps at FF, derates no weaker than the grade's | own check, runs/10 |
+| Throughput, rule/measured cycles | >= 0.98 | 0.9999 (24,073 / 24,075) | bench workload, runs/10 |
+| Latency, last record west to last beat east, worst tile | <= 96 cycles | 84 cycles | bench latency, runs/10 |
+| Max transition, data / clock at SS | 90 ps / 60 ps | 84.9 ps / 51.6 ps (38.7 ps at TT in sign-off) | own check, runs/10 |
+| Clock trunks above the leaves | M6 and M7 only | 100% (clk_core 3,403 um M6, 3,181 um M7) | clock-route report, runs/10 |
+| Signal layers | M1 to M7 | M2 to M7 used, nothing on M8 and M9 | runs/10 |
+| Static IR drop per rail | <= 3% | 1.37% (8.6 mV), estimate | runs/10 |
+| Power on the workload | | 89.3 mW, estimate | runs/10 |
+| SLVT share | <= 28% of cells | 2.1% | own check, runs/10 |
+| Outline | 2:1, west to east; die area <= 30,320 um2, width / height 1.99 to 2.01 | 246.24 x 123.12 um (30,317 um2, 2.000), 52.9% at the floorplan | runs/10; the aspect goal is open, see below |
+| Cells | planned 75,000 synthesized and 100,000 placed; ceiling 100,000 synthesized | 74,798 synthesized, 87,062 placed and routed | runs/09, runs/10 |
+| Router DRC, overflow | 0, 0 | 0, 0 | runs/10 |
+| DRC and LVS | kit deck, no class beyond a stock block's | 0 judged markers, LVS clean | runs/10 |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | runs/10 |
+| Coverage, lines and branches | 90% | 100% and 100% with three reasoned exclusions | runs/10 |
 
 Figures that rest on the SRAM views (typical-only Liberty with a 10% and
 aging derate, abstract LEF, 1.2 mW and 3 mW power per macro) are
@@ -54,56 +55,80 @@ estimates.
 
 ## Status
 
-The RTL froze at commit `b1973d2`. A second reading of the plan against
-the requirements then changed it in `7a1659b` (a tile-start flag in record
-bit 127, the `east_first` output and the clamp of a negative exponent),
-`6b9122e` (`west_ready` and `east_valid` forced by the reset pin itself)
-and `761aaa4` (`reg_ack` a plain register). The review table in
-`doc/design_review.rst` gives the cases, R15 to R19.
+The RTL froze at commit `b1973d2`, and a second reading of the plan
+changed it in `7a1659b`, `6b9122e` and `761aaa4` (design review, R15 to
+R19). The layout work since then, R20 to R25 in `doc/design_review.rst`,
+cut the placed cells from 102,463 to 87,062 at their causes and the hold
+cells from 8,544 to 3,034 (runs/09).
 
 Closed:
 
 - The RTL of every unit at full size (`LANES` = 8), the reference model and
-  the twelve-run testbench, with the directed cases of R15 to R17. All
-  runs pass; the throughput ratio is 0.9999 and the latency 84 cycles.
+  the twelve-run testbench. All runs pass; the throughput ratio is 0.9999
+  and the worst-tile latency 84 cycles.
 - Synthesis, floorplan, scan, power grid, placement, clock trees, routing,
-  the ECO stage, GDS and the hand-off views, each a make target.
-- Sign-off: `make signoff THREADS=8 SIGNOFF_ARGS=--record` on a clean clone
-  of `ded839b` built the layout bit for bit as in this checkout (equal DEFs
-  at every stage), and its whole run gives SIGNOFF PASS (runs/08). Its
-  figures are in `runs/signoff.csv`.
+  the ECO stage, GDS and the hand-off release, each a make target.
+- Sign-off: `make signoff` on a clean clone of `a1f1860` gives every check
+  of the command passing but the aspect goal, listed below, with the
+  release bars (runs/10). Its figures are in `runs/signoff.csv`.
 - The own checks on the routed netlist: scan shift through all eight
-  chains, four-state reset, SLVT share (0%), the clock-route report (every
-  trunk wire on M6 and M7), and the grade timing check on the extracted
-  layout (aging derates at SS and FF, 60 ps on every clock pin and 90 ps on
-  every other pin at SS).
-- The north pins are placed clear of the M5 supply straps at the floorplan.
+  chains, four-state reset, SLVT share, the clock-route report (every trunk
+  wire on M6 and M7), and the grade timing check on the extracted layout
+  (aging derates at SS and FF, 60 ps on every clock pin and 90 ps on every
+  other pin at SS). Each is also planted as a fault in sign-off.
+- Release 1.0, below.
 
 Open:
 
-- The placed cell count, 102,463, is above the 100,000 that the
-  specification calls a ceiling, and twice the 50,000 estimate. Synthesis
-  gives 74,798. Repair buffers for the 90 ps transition limit at SS,
-  6,754 hold buffers, 763 clock buffers and the port buffers make up the
-  rest (runs/07). Four lanes would come nearer the estimate but miss the
-  throughput and latency goals.
-- Three mutants survive that no port shows (an idle SRAM read enable, a lane
-  clock-gate enable and a register-block state bit that only a dropped
-  request would expose), and 2,079 of the 38,075 compare points between the
-  final netlist and the RTL rest on random cycles rather than a proof
-  (runs/08).
+- The specification's aspect goal divides `width_um` by `height_um`,
+  figures that no sign-off check measures, so the command cannot judge it
+  and `signoff/pending` lists it. The die is 246.24 x 123.12 um, a ratio of
+  2.000, which `scripts/check_layout.py` holds within 1.99 to 2.01.
+- Three mutants survive. Two change only power (an idle framebuffer read
+  enable and a lane clock gate enable), and one only an input that the
+  interface forbids (design review, R28 and R29). 2,080 of the 38,075
+  compare points between the final netlist and the RTL rest on random
+  cycles rather than a proof (runs/10).
+- About 7,300 inverters stand behind the flops' QN outputs, because the
+  kit's scan flop has only QN and the proofs pair registers by value
+  (design review, R25).
 - The SRAMs have typical-only, abstract views: power, IR drop and every path
   through them are estimates.
-- The points that the tests of R15 to R19 leave open are listed at the end
-  of `doc/design_review.rst`: the framebuffer half after a core reset is
-  shown only through the image, records discarded while the core realigns
-  are counted only as accepted, and the exponent clamp also acts on a
-  conic that is not positive definite.
+- The points that the tests leave open are listed at the end of
+  `doc/design_review.rst`: which framebuffer half a tile uses, how many
+  records a core reset discarded, and the checks of `east_first` that never
+  failed alone.
 - The grade timing check extracts with the flow's own extractor, so only
   its derates, limits and pin selection are independent of the flow.
-- The skew and insertion delay at the port registers and the utilization
-  are judged by the sign-off command's clocks and placement checks, so no
-  own script repeats them.
+
+## Release 1.0
+
+Release 1.0 is commit `a1f1860`. `make release` builds the hand-off from
+the routed layout into `build/release/`, and `release/1.0/` in the
+repository keeps its text views and `MANIFEST.sha256`, the SHA-256 of
+every file. Sign-off compares the committed views and manifest with those
+just built (`[[rebuilt]]`), so the GDS, SPEF and netlists are identified by
+their sums.
+
+| View | Files |
+|---|---|
+| GDS | `rast_tile.gds`; the SRAMs are empty placeholder cells under their macro names, and the SoC supplies their GDS |
+| LEF abstract | `rast_tile.lef` |
+| Netlist | `rast_tile.v` without and `rast_tile_physical.v` with the physical-only cells |
+| Liberty, with the grade's derates | `rast_tile_SS.lib`, `rast_tile_TT.lib`, `rast_tile_FF.lib` |
+| SPEF | `rast_tile_SS.spef`, `_TT`, `_FF` (one set of extraction rules, so equal) |
+| SDC, with the grade written in | `rast_tile_func_SS.sdc` and so on, one for each mode and corner |
+| Pin map | `rast_tile_pins.csv`: direction, edge, layer, position, clock domain and budget in each mode |
+| Tightening script | `constraints/grade.tcl`, with its use in `doc/integration.rst`, section 8.2 |
+| Clock-route report | `rast_tile_clock_route.rpt`: trunk and leaf wire per layer for each clock, and its verdict |
+
+The release's own checks run in `make signoff`: the SDCs read back in a
+fresh timer with the hand-off netlist and SPEF reproduce sign-off's worst
+setup and hold slack of each mode and corner within 1 ps
+(`make check-handoff-sdc`), the pin map, LEF, netlists and Liberty name the
+same pins (`make check-pins`), and the Liberty models agree with flat
+timing within 2.7 ps at their ordinary ports (`make compare-model`). The
+models' two limits are given in `doc/integration.rst`, section 8.1.
 
 ## Test command
 
@@ -116,14 +141,16 @@ mutant checks, synthesis and the layout flow through detailed placement,
 the equivalence proof of the placed netlist against the RTL, the early
 sign-off on the placed DEF, the placed-design check (`scripts/check_layout.py`)
 and the project's own checks (scan shift, four-state reset, SLVT share).
-It takes about 20 minutes on 4 threads.
+It took 9.4 minutes on 4 threads at `541c811`.
 
-Other targets: `make signoff` rebuilds the level from the sources to GDS and
-runs the whole sign-off, the own checks and the grade timing check on the
-extracted layout (`SIGNOFF_ARGS=--record` records the figures, and the
-sign-off runs on four cores whatever `THREADS` is); `make clock-report` writes the
-clock-route report; `make views` writes the hand-off views (GDS, LEF,
-Liberty, netlist, SPEF, SDC, pin map) into `build/views/`.
+Other targets: `make signoff` rebuilds the level from the sources to GDS
+and the release, and runs the whole sign-off, the own checks, the grade
+timing check on the extracted layout and the release's checks
+(`SIGNOFF_ARGS="--release --record"` applies the release bars and records
+the figures, and the sign-off runs on four cores whatever `THREADS` is).
+`make -j6 release` builds the hand-off views side by side beforehand;
+`make clock-report` writes the clock-route report, and
+`scripts/cell_classes.py` counts the cells of each stage's DEF by purpose.
 
 ## Tools
 
