@@ -1,4 +1,5 @@
 name,figure,value
+rast_tile,aspect_ratio,2
 rast_tile,bench_latency_cycles,84
 rast_tile,bench_rule_cycles,24073
 rast_tile,bench_workload_cycles,24075
