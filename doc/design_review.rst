@@ -402,6 +402,15 @@ comes with its failing case and the run that shows the change
      - The goal now names ``bench_latency_cycles``, the worst tile of the
        ``latency`` run.
      - ``goals`` in sign-off
+   * - R31
+     - The outline's aspect goal divided ``width_um`` by ``height_um``,
+       figures that no sign-off check measures, so the goal could not be
+       judged, and a release run with it failed on that item alone.
+     - Held, fixed
+     - The goal now divides ``die_width_um`` by ``die_height_um``, the
+       die's measured width and height (246.24 and 123.12 um, a ratio of
+       2.000 against 1.99 to 2.01).
+     - runs/11, ``goals`` in sign-off
 
 The tests leave the points below open or only partly shown.
 

@@ -17,12 +17,12 @@ The block contains eight lanes (``LANES = 8``), two ``fakeram_256x128``
 list buffers and eight ``fakeregfile_64x64`` framebuffers. Its outline is a
 246.24 x 123.12 um rectangle, long axis west to east, at 52.9%
 utilization at the floorplan. The routed block holds 87,062 standard
-cells, of which synthesis made 74,798 (runs/09, runs/10).
+cells, of which synthesis made 74,798 (runs/09, runs/11).
 
 The figures in these notes come from the layout of release 1.0 and its
-whole sign-off from a clean clone (runs/10), unless another run is named.
-Every check of that run passed but the outline's aspect goal, which the
-sign-off command cannot judge. Section 12 lists what stays open.
+whole sign-off from a clean clone (runs/11), unless another run is named.
+That run gave SIGNOFF PASS with the release bars. Section 12 lists what
+stays open.
 
 2 Ports and protocols
 =====================
@@ -121,7 +121,7 @@ Both clocks enter at the north edge centre. ``clk_core`` must run whenever
 the counters are read. The block's clock insertion delay to its registers
 is part of the chip's clock balance, because the port budgets of section 4
 are measured from the clock's mean arrival at those registers. The
-``clk_core`` insertion delay is given below (runs/10).
+``clk_core`` insertion delay is given below (runs/11).
 
 .. list-table::
    :header-rows: 1
@@ -308,7 +308,7 @@ mux-scan flop, and the flops form eight chains. Chain ``n`` runs from
 ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 hold the ``clk_core``
 flops and are balanced, and chain 7 holds the ``clk_reg`` flops. The chains
 hold 12,111 flops in all: chains 0 to 4 hold 1,708 flops each, chains 5
-and 6 hold 1,707 and chain 7 holds 157 (runs/10). The clock tree stage
+and 6 hold 1,707 and chain 7 holds 157 (runs/11). The clock tree stage
 orders the flops of each chain by leaf clock net. The flops have inverting outputs, so a
 chain inverts its data once for each flop. ``scan_en`` also drives the test
 enable of every clock gate, so every gated flop shifts. The chip's test
@@ -393,7 +393,7 @@ The maximum transition is 90 ps on data nets and 60 ps on clock nets at
 the slow corner.
 
 The clock-route report of the sign-off layout gives the trunk wire below
-(runs/10).
+(runs/11).
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +427,7 @@ against the register that carries the clock's mean arrival at that
 corner, so a timer reads it as it stands. Read with the hand-off netlist,
 the SPEF and the kit's Liberty, the six files reproduce the sign-off run's
 worst setup and hold slack of each mode and corner within 1 ps
-(``make check-handoff-sdc``, runs/10). The derates act only in a timer's
+(``make check-handoff-sdc``, runs/11). The derates act only in a timer's
 on-chip-variation analysis, which OpenSTA uses by default.
 
 The kit's clock gate cells (``ICG*``) carry a condition on their falling
@@ -440,9 +440,10 @@ OpenROAD must read the kit's Liberty the same way.
 
 The Liberty models agree with flat timing of the same ports on the routed
 layout to within 2.7 ps for input setup and hold and for the late clock to
-output (``make compare-model``). Two limits remain. The model carries one,
-late clock-to-output arc, so hold at the chip on the tile's outputs reads
-up to 42.9 ps optimistic at FF (``east_first``) and must be timed flat
+output (``make compare-model``, runs/11). Two limits remain. The model
+carries one, late clock-to-output arc, so hold at the chip on the tile's
+outputs reads up to 44.1 ps optimistic at FF and 101.3 ps at SS
+(``east_first``, runs/11) and must be timed flat
 with the netlist, the SPEF and the SDC. The functional bounds of
 ``scan_in`` and ``core_rst_n``, which the SDC gives by
 ``set_max_delay -ignore_clock_latency``, cannot be carried by a check arc,
@@ -469,7 +470,7 @@ in the same way.
 9 Results
 =========
 
-The sign-off figures of the block are below (runs/10). Slack is the worst
+The sign-off figures of the block are below (runs/11). Slack is the worst
 over both modes unless a mode is named.
 
 .. list-table::
@@ -496,7 +497,7 @@ over both modes unless a mode is named.
 The block's own timing check of the grade on the extracted layout gave
 +74.6 ps of setup slack at SS and +8.3 ps of hold slack at FF, with a worst
 clock transition of 51.6 ps and a worst data transition of 84.9 ps at SS
-(runs/10). The power on the bench's sustained workload is 89.3 mW, of which
+(runs/11). The power on the bench's sustained workload is 89.3 mW, of which
 59.1 mW is in the SRAMs, an estimate (section 7). The throughput is 0.9999
 of the rule, and a tile's last beat leaves 84 cycles after its last record
 is accepted, against a limit of 96.
@@ -550,11 +551,6 @@ The block has the known misses and open items below.
 
    * - Item
      - Reason
-   * - The outline's aspect goal is not judged by sign-off
-     - The specification's goal divides ``width_um`` by ``height_um``,
-       figures that no sign-off check measures. The die is 246.24 x
-       123.12 um, a ratio of 2.000, which the project's placed-design
-       check holds within 1.99 to 2.01.
    * - About 7,300 inverters stand behind the flops' QN outputs
      - The kit's scan flop has only a QN output, and the proofs pair
        registers by value, so synthesis keeps each register's value
@@ -567,14 +563,14 @@ The block has the known misses and open items below.
      - A stuck framebuffer read enable and a stuck lane clock-gate enable
        change the power alone, and no port shows them. A counter-read state
        bit differs only when ``reg_req`` falls before ``reg_ack``, which the
-       interface forbids (runs/10, design review R28 and R29).
+       interface forbids (runs/11, design review R28 and R29).
    * - 2,080 of the 38,075 compare points between the final netlist and
        the RTL rest on random cycles
      - The equivalence check settled them by 20,000 random cycles, not by
-       a proof (runs/10).
+       a proof (runs/11).
    * - The crossing check took the two crossings of kind ``other`` from
        ``core_rst_n`` as listed
-     - It did not verify them, and it searched ``func`` alone (runs/10).
+     - It did not verify them, and it searched ``func`` alone (runs/11).
    * - Behaviour after a core reset is shown only in part
      - The testbench cannot see which framebuffer half the first tile after
        a core reset uses, and shows it only through the image. Software

@@ -114,6 +114,15 @@ cells mean that the stage did not produce the figure.
      - 0
      - 0
      - 12,837
+   * - 11 release 1.0 signed off with the corrected limits
+     - ``17d3988``, ``65e3a25``
+     - sign-off with the release bars, PASS
+     - +82.2
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 12,837
 
-The layout picture ``layout.png`` shows the routed layout of runs 09 and
-10.
+The layout picture ``layout.png`` shows the routed layout of runs 09 to
+11.

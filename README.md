@@ -15,39 +15,40 @@ trunks on M6 and M7).
 
 ![Routed layout, 246 x 123 um](runs/layout.png)
 
-The picture shows the routed layout of runs 09 and 10: the list buffers in
+The picture shows the routed layout of runs 09 to 11: the list buffers in
 the west third, the framebuffers of lanes 0 to 3 along the north edge and
 of lanes 4 to 7 along the south edge.
 
 ## Targets and results
 
-The figures come from the layout that a clean clone of commit `541c811`
-built and its whole sign-off with the release bars at `a1f1860`, which adds
-only the recorded figures (run 10), unless the row names another run. Slow corner is SS, 0.63 V,
+The figures come from run 11: a clean clone of commit `17d3988` rebuilt
+the layout of runs 09 and 10 and its release, and the whole sign-off with
+the release bars ran at `65e3a25`, which adds only the recorded figures,
+unless the row names another run. Slow corner is SS, 0.63 V,
 100 C with 5% OCV and the aging derate; fast corner is FF with the
 clock-path aging derate.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| clk_core | 900 MHz (1.111 ns) | met in both modes at SS, TT and FF | runs/10 |
-| Setup slack, func, SS / TT / FF | >= 0 | +82.2 / +223.0 / +255.6 ps | runs/10 |
-| Setup slack, shift, SS / TT / FF | >= 0 | +564.9 / +687.5 / +740.3 ps | runs/10 |
-| Hold slack, both modes, SS / TT / FF | >= 0 | +23.5 / +14.2 / +7.4 ps | runs/10 |
-| Grade derates on the extracted layout | setup and hold met with them | setup +74.6 ps at SS, hold +8.3 ps at FF, derates no weaker than the grade's | own check, runs/10 |
-| Throughput, rule/measured cycles | >= 0.98 | 0.9999 (24,073 / 24,075) | bench workload, runs/10 |
-| Latency, last record west to last beat east, worst tile | <= 96 cycles | 84 cycles | bench latency, runs/10 |
-| Max transition, data / clock at SS | 90 ps / 60 ps | 84.9 ps / 51.6 ps (38.7 ps at TT in sign-off) | own check, runs/10 |
-| Clock trunks above the leaves | M6 and M7 only | 100% (clk_core 3,403 um M6, 3,181 um M7) | clock-route report, runs/10 |
-| Signal layers | M1 to M7 | M2 to M7 used, nothing on M8 and M9 | runs/10 |
-| Static IR drop per rail | <= 3% | 1.37% (8.6 mV), estimate | runs/10 |
-| Power on the workload | | 89.3 mW, estimate | runs/10 |
-| SLVT share | <= 28% of cells | 2.1% | own check, runs/10 |
-| Outline | 2:1, west to east; die area <= 30,320 um2, width / height 1.99 to 2.01 | 246.24 x 123.12 um (30,317 um2, 2.000), 52.9% at the floorplan | runs/10; the aspect goal is open, see below |
-| Cells | planned 75,000 synthesized and 100,000 placed; ceiling 100,000 synthesized | 74,798 synthesized, 87,062 placed and routed | runs/09, runs/10 |
-| Router DRC, overflow | 0, 0 | 0, 0 | runs/10 |
-| DRC and LVS | kit deck, no class beyond a stock block's | 0 judged markers, LVS clean | runs/10 |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | runs/10 |
-| Coverage, lines and branches | 90% | 100% and 100% with three reasoned exclusions | runs/10 |
+| clk_core | 900 MHz (1.111 ns) | met in both modes at SS, TT and FF | runs/11 |
+| Setup slack, func, SS / TT / FF | >= 0 | +82.2 / +223.0 / +255.6 ps | runs/11 |
+| Setup slack, shift, SS / TT / FF | >= 0 | +564.9 / +687.5 / +740.3 ps | runs/11 |
+| Hold slack, both modes, SS / TT / FF | >= 0 | +23.5 / +14.2 / +7.4 ps | runs/11 |
+| Grade derates on the extracted layout | setup and hold met with them | setup +74.6 ps at SS, hold +8.3 ps at FF, derates no weaker than the grade's | own check, runs/11 |
+| Throughput, rule/measured cycles | >= 0.98 | 0.9999 (24,073 / 24,075) | bench workload, runs/11 |
+| Latency, last record west to last beat east, worst tile | <= 96 cycles | 84 cycles | bench latency, runs/11 |
+| Max transition, data / clock at SS | 90 ps / 60 ps | 84.9 ps / 51.6 ps (38.7 ps at TT in sign-off) | own check, runs/11 |
+| Clock trunks above the leaves | M6 and M7 only | 100% (clk_core 3,403 um M6, 3,181 um M7) | clock-route report, runs/11 |
+| Signal layers | M1 to M7 | M2 to M7 used, nothing on M8 and M9 | runs/11 |
+| Static IR drop per rail | <= 3% | 1.37% (8.6 mV), estimate | runs/11 |
+| Power on the workload | | 89.3 mW, estimate | runs/11 |
+| SLVT share | <= 28% of cells | 2.1% | own check, runs/11 |
+| Outline | 2:1, west to east; die area <= 30,320 um2, width / height 1.99 to 2.01 | 246.24 x 123.12 um (30,317 um2, 2.000), 52.9% at the floorplan | goals, runs/11 |
+| Cells | planned 75,000 synthesized and 100,000 placed; ceiling 100,000 synthesized | 74,798 synthesized, 87,062 placed and routed | runs/09, runs/11 |
+| Router DRC, overflow | 0, 0 | 0, 0 | runs/11 |
+| DRC and LVS | kit deck, no class beyond a stock block's | 0 judged markers, LVS clean | runs/11 |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | runs/11 |
+| Coverage, lines and branches | 90% | 100% and 100% with three reasoned exclusions | runs/11 |
 
 Figures that rest on the SRAM views (typical-only Liberty with a 10% and
 aging derate, abstract LEF, 1.2 mW and 3 mW power per macro) are
@@ -68,9 +69,11 @@ Closed:
   and the worst-tile latency 84 cycles.
 - Synthesis, floorplan, scan, power grid, placement, clock trees, routing,
   the ECO stage, GDS and the hand-off release, each a make target.
-- Sign-off: `make signoff` on a clean clone of `a1f1860` gives every check
-  of the command passing but the aspect goal, listed below, with the
-  release bars (runs/10). Its figures are in `runs/signoff.csv`.
+- Sign-off: the block is signed off. `make signoff SIGNOFF_ARGS=--release`
+  on a clean clone gives SIGNOFF PASS with the release bars, and the own
+  checks, the grade timing check, `check-handoff-sdc` and `check-pins`
+  pass, and `compare-model` runs to its end (run 11). Its figures are in
+  `runs/signoff.csv`.
 - The own checks on the routed netlist: scan shift through all eight
   chains, four-state reset, SLVT share, the clock-route report (every trunk
   wire on M6 and M7), and the grade timing check on the extracted layout
@@ -80,15 +83,11 @@ Closed:
 
 Open:
 
-- The specification's aspect goal divides `width_um` by `height_um`,
-  figures that no sign-off check measures, so the command cannot judge it
-  and `signoff/pending` lists it. The die is 246.24 x 123.12 um, a ratio of
-  2.000, which `scripts/check_layout.py` holds within 1.99 to 2.01.
 - Three mutants survive. Two change only power (an idle framebuffer read
   enable and a lane clock gate enable), and one only an input that the
   interface forbids (design review, R28 and R29). 2,080 of the 38,075
   compare points between the final netlist and the RTL rest on random
-  cycles rather than a proof (runs/10).
+  cycles rather than a proof (runs/11).
 - About 7,300 inverters stand behind the flops' QN outputs, because the
   kit's scan flop has only QN and the proofs pair registers by value
   (design review, R25).
@@ -100,10 +99,15 @@ Open:
   failed alone.
 - The grade timing check extracts with the flow's own extractor, so only
   its derates, limits and pin selection are independent of the flow.
+- The Liberty models of release 1.0 carry one clock-to-output arc an
+  output, from the latest path, so the chip must time hold on the tile's
+  outputs flat, and they do not carry the bounds on `scan_in` and
+  `core_rst_n` (`doc/integration.rst`, section 8.1).
 
 ## Release 1.0
 
-Release 1.0 is commit `a1f1860`. `make release` builds the hand-off from
+Release 1.0 is the commit that adds run 11's record
+(`runs/11_release_signoff.rst`). `make release` builds the hand-off from
 the routed layout into `build/release/`, and `release/1.0/` in the
 repository keeps its text views and `MANIFEST.sha256`, the SHA-256 of
 every file. Sign-off compares the committed views and manifest with those
@@ -130,6 +134,13 @@ same pins (`make check-pins`), and the Liberty models agree with flat
 timing within 2.7 ps at their ordinary ports (`make compare-model`). The
 models' two limits are given in `doc/integration.rst`, section 8.1.
 
+Release 1.0 stays buildable from its own commit. To rebuild it after later
+work, check that commit out on its own, for example with
+`git worktree add ../rast-1.0 COMMIT`, make its `build/` a link to an empty
+scratch folder, and run `make release` for the views or
+`make signoff SIGNOFF_ARGS=--release` for the whole sign-off with the
+release bars.
+
 ## Test command
 
 ```
@@ -146,8 +157,10 @@ It took 9.4 minutes on 4 threads at `541c811`.
 Other targets: `make signoff` rebuilds the level from the sources to GDS
 and the release, and runs the whole sign-off, the own checks, the grade
 timing check on the extracted layout and the release's checks
-(`SIGNOFF_ARGS="--release --record"` applies the release bars and records
-the figures, and the sign-off runs on four cores whatever `THREADS` is).
+(`SIGNOFF_ARGS=--release` applies the release bars, and
+`SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`; the
+command takes the two in separate runs. The sign-off runs on four cores
+whatever `THREADS` is).
 `make -j6 release` builds the hand-off views side by side beforehand;
 `make clock-report` writes the clock-route report, and
 `scripts/cell_classes.py` counts the cells of each stage's DEF by purpose.
