@@ -3,16 +3,17 @@
 # ----------------------------------------------------------------------------
 
 .PHONY: views release release-refresh check-handoff-sdc check-handoff-sdc-bad \
-        check-pins check-pins-bad compare-model
+        check-pins check-pins-bad compare-model compare-model-bad
 
 export VIEWS   ?= build/views
 RELEASE        ?= build/release
-RELEASE_SAVED   = release/1.0
+RELEASE_SAVED   = release/1.1
 VIEW_LOGS       = $(VIEWS)/logs
 VIEW_CASES      = $(VIEWS)/cases
 VIEW_KIT        = $(VIEWS)/kit
 VIEW_CORNERS    = SS TT FF
 VIEW_MODES      = func shift
+MODEL_ROLES     = late early
 VIEW_GENERATOR  = flow/views.tcl, make release
 SIGNOFF_SDC     = /opt/signoff/sdc.tcl
 
@@ -22,7 +23,7 @@ RELEASE_FILE   = $(PYTHON) scripts/release_file.py
 
 # Text views, kept in the repository as well
 RELEASE_TEXT  = rast_tile.lef rast_tile_pins.csv rast_tile_clock_route.rpt \
-                $(foreach corner,$(VIEW_CORNERS),rast_tile_$(corner).lib) \
+                $(foreach corner,$(VIEW_CORNERS),$(foreach role,$(MODEL_ROLES),rast_tile_$(corner)_$(role).lib)) \
                 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),rast_tile_$(mode)_$(corner).sdc))
 
 # Large views, identified by the manifest alone
@@ -111,9 +112,15 @@ $(VIEWS)/rast_tile_%.sdc: $(VIEW_LOGS)/rast_tile_%.written.sdc scripts/release_f
 # Timing models
 # ----------------------------------------------------------------------------
 
-$(VIEW_LOGS)/rast_tile_%.written.lib: flow/views.tcl $(VIEWS)/rast_tile_func_%.sdc $(VIEWS)/rast_tile.v \
+# A late and an early library a corner, from one session: a timer reads
+# the first for its late paths and the second for its early paths
+$(VIEW_LOGS)/rast_tile_%_late.written.lib $(VIEW_LOGS)/rast_tile_%_early.written.lib: \
+		flow/views.tcl $(VIEWS)/rast_tile_func_%.sdc $(VIEWS)/rast_tile.v \
 		$(VIEWS)/rast_tile_%.spef $(VIEW_KIT)/%.list
 	$(call view_session,model_$*,VIEW_STEP=model VIEW_CORNER=$*,$(STA))
+
+# The libraries as written are kept beside the session's log
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(foreach role,$(MODEL_ROLES),$(VIEW_LOGS)/rast_tile_$(corner)_$(role).written.lib))
 
 $(VIEWS)/rast_tile_%.lib: $(VIEW_LOGS)/rast_tile_%.written.lib scripts/release_file.py
 	@$(RELEASE_FILE) --generator "$(VIEW_GENERATOR)" $< $@
@@ -171,7 +178,7 @@ HANDOFF_SDC   = $(PYTHON) scripts/handoff_sdc/run.py --views $(RELEASE) --kit $(
                   --sta "$(STA)" --signoff $(SIGNOFF_REPORT) --layout-def $(RESULTS)/final.def
 PIN_AGREEMENT = $(PYTHON) scripts/pin_agreement.py --pins $(RELEASE)/rast_tile_pins.csv \
                   --netlist $(RELEASE)/rast_tile.v --physical-netlist $(RELEASE)/rast_tile_physical.v \
-                  --liberty $(foreach corner,$(VIEW_CORNERS),$(RELEASE)/rast_tile_$(corner).lib)
+                  --liberty $(foreach corner,$(VIEW_CORNERS),$(foreach role,$(MODEL_ROLES),$(RELEASE)/rast_tile_$(corner)_$(role).lib))
 
 # Each mode and corner in a fresh timer with the hand-off files alone
 check-handoff-sdc: $(VIEW_KIT_LISTS)
@@ -196,6 +203,22 @@ check-pins-bad:
 
 comma := ,
 
+# The late and early models against flat timing of the same ports, by corner:
+# every port without a bound within 3 ps either way, the setup of the ports
+# under a max_delay bound never optimistic
+MODEL_CORNERS ?= $(VIEW_CORNERS)
+MODEL_TIMING   = $(PYTHON) scripts/model_timing/run.py --kit $(VIEW_KIT) --sta "$(STA)" --corners $(MODEL_CORNERS)
+
 compare-model: $(VIEW_KIT_LISTS)
-	@$(PYTHON) scripts/model_timing/run.py --views $(RELEASE) --kit $(VIEW_KIT) --sta "$(STA)" \
-	  --work $(VIEWS)/model_timing
+	@$(MODEL_TIMING) --views $(RELEASE) --work $(VIEWS)/model_timing
+
+# The fast corner's early library replaced by its late library, as release
+# 1.0 modelled every output: the early clock to output must fail
+MODEL_BAD = $(VIEW_CASES)/early_library_late_arcs
+
+compare-model-bad: $(VIEW_KIT_LISTS)
+	@rm -rf $(MODEL_BAD) && mkdir -p $(MODEL_BAD)
+	@for file in rast_tile.v rast_tile_FF.spef rast_tile_func_FF.sdc rast_tile_FF_late.lib; do \
+	  ln -s $(abspath $(RELEASE))/$$file $(MODEL_BAD)/$$file; done
+	@$(PYTHON) tests/cases/early_library_late_arcs.py $(RELEASE)/rast_tile_FF_late.lib $(MODEL_BAD)/rast_tile_FF_early.lib
+	$(call expect_failure,$(MODEL_TIMING) --corners FF --views $(MODEL_BAD) --work $(MODEL_BAD)/work,$(VIEW_CASES)/early_library_late_arcs.out,^model_timing: FAIL FF clock to output$(comma) early)

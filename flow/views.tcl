@@ -164,16 +164,33 @@ if {$step eq "constraints"} {
 }
 
 # ----------------------------------------------------------------------------
-# Timing model of func, one corner
+# Timing models of func, one corner: a late and an early library
 # ----------------------------------------------------------------------------
 
-# The model is written from the hand-off constraints with each input's
+# The models are written from the hand-off constraints with each input's
 # driving cell replaced by the transition that it gives at that port. The
 # clock port's driver would otherwise be counted into every arc of the
 # model, and the chip counts it again, while its transition sets the clock
 # tree's delays. The model sets the port delays and loads aside, so the
-# loads are left out and the delays are taken from the clock edge at zero,
-# which the derates below measure from.
+# loads are left out and the delays are taken from the clock edge at zero.
+#
+# The model writer gives the arcs of the cell and one value for each, from
+# the latest paths and without the derates. Every value is then set from
+# the paths of this session, which carry the grade's derates:
+#
+# * a setup or hold arc, from the worst check of the paths that leave the
+#   input at the clock's edge and end at registers of that clock inside
+#   the block. Where the constraints bound such a path by set_max_delay,
+#   the arc carries the bound, so that a timer that checks the arc against
+#   the clock's period finds the slack the block's constraints give;
+# * a clock-to-output or pin-to-pin arc of the late library, from the
+#   latest path, and of the early library, from the earliest path with the
+#   clock's early latency;
+# * a clock tree arc, from the clock's latency.
+#
+# The check arcs are the same in both libraries. A timer reads the late
+# library for its late (max) paths and the early library for its early
+# (min) paths.
 if {$step eq "model"} {
   set corner [corner_of_step]
 
@@ -186,6 +203,8 @@ if {$step eq "model"} {
   set source [open $views/${top}_func_$corner.sdc]
   set kept   [open $views/logs/${top}_func_$corner.model.sdc w]
   set dropped 0
+  set derate_lines {}
+  set uncertainty  {}
   foreach line [split [read $source] "\n"] {
     if {[regexp {^(set_driving_cell|set_load) } $line]} {
       incr dropped
@@ -195,6 +214,12 @@ if {$step eq "model"} {
       regsub { -reference_pin \[get_pins \{[^\}]*\}\]} $options {} options
       set line "$command 0 $options"
     }
+    if {[regexp {^set_timing_derate } $line]} {
+      lappend derate_lines $line
+    }
+    if {[regexp {^set_clock_uncertainty -(setup|hold) (\S+) (\S+)$} $line -> side value clock]} {
+      dict set uncertainty $clock $side $value
+    }
     puts $kept $line
   }
   close $source
@@ -202,7 +227,17 @@ if {$step eq "model"} {
   if {$dropped == 0} {
     fail "no port constraints in $views/${top}_func_$corner.sdc"
   }
+  if {[llength $derate_lines] == 0} {
+    fail "no derates in $views/${top}_func_$corner.sdc"
+  }
   read_sdc $views/logs/${top}_func_$corner.model.sdc
+  foreach clock [all_clocks] {
+    foreach side {setup hold} {
+      if {![dict exists $uncertainty [get_name $clock] $side]} {
+        fail "no $side uncertainty for [get_name $clock] in $views/${top}_func_$corner.sdc"
+      }
+    }
+  }
 
   set slews [open $views/logs/${top}_func_$corner.slews]
   foreach line [split [string trim [read $slews]] "\n"] {
@@ -214,49 +249,63 @@ if {$step eq "model"} {
     set_input_transition -fall -min $fall_min $port
   }
   close $slews
-  write_timing_model -library_name ${top}_$corner -cell_name $top $views/logs/${top}_$corner.underated.lib
+  write_timing_model -library_name ${top}_${corner}_late -cell_name $top \
+    $views/logs/${top}_$corner.underated.lib
 
   # --------------------------------------------------------------------------
-  # Derates put into the model
+  # Paths behind each arc
   # --------------------------------------------------------------------------
 
-  # The model writer sets the derates aside. Each arc is therefore moved by
-  # the change in the slack of its paths when the derates are taken away.
-  # Every arc starts or ends at a port, so the slack of the worst path at that
-  # port gives the change in its margin or delay.
-  proc arc_slack {pin related type group} {
-    set rf [expr {[string match rise* $group] || [string match *rise $group] ? "rise" : "fall"}]
-    switch -- $type {
-      setup_rising {
-        set ends [find_timing_paths -${rf}_from [get_ports $pin] -to [get_clocks $related] -path_delay max]
+  proc rf_of {group} {
+    return [expr {[string match rise* $group] || [string match *rise $group] ? "rise" : "fall"}]
+  }
+
+  # Slack and arrival of the worst path into an output from the registers
+  # of its clock, or from an input port through the block, as {slack
+  # arrival}. A forced output is reached from the reset pin as well, which
+  # only the pin-to-pin arc models. A path found is read at once, since the
+  # next search frees it.
+  proc output_path {pin related type rf side} {
+    if {$type eq "combinational"} {
+      foreach end [find_timing_paths -from [get_ports $related] -${rf}_to [get_ports $pin] \
+                     -path_delay $side] {
+        return [list [get_property $end slack] [get_property [lindex [get_property $end points] end] arrival]]
       }
-      hold_rising {
-        set ends [find_timing_paths -${rf}_from [get_ports $pin] -to [get_clocks $related] -path_delay min]
-      }
-      rising_edge {
-        # Paths from the registers only, since a forced output is reached
-        # from the reset pin as well
-        set ends {}
-        foreach end [find_timing_paths -${rf}_to [get_ports $pin] -path_delay max \
-                       -group_path_count 20 -endpoint_path_count 20] {
-          set start [get_property $end startpoint]
-          if {![$start is_top_level_port] && [get_name [get_property $end startpoint_clock]] eq $related} {
-            lappend ends $end
-            break
-          }
-        }
-      }
-      combinational {
-        set ends [find_timing_paths -from [get_ports $related] -${rf}_to [get_ports $pin] -path_delay max]
-      }
-      default {
-        return ""
-      }
-    }
-    if {[llength $ends] == 0} {
       return ""
     }
-    return [get_property [lindex $ends 0] slack]
+    foreach end [find_timing_paths -${rf}_to [get_ports $pin] -path_delay $side \
+                   -group_path_count 20 -endpoint_path_count 20] {
+      set start [get_property $end startpoint]
+      if {![$start is_top_level_port] && [get_name [get_property $end startpoint_clock]] eq $related} {
+        return [list [get_property $end slack] [get_property [lindex [get_property $end points] end] arrival]]
+      }
+    }
+    return ""
+  }
+
+  # Worst slack of the checks inside the block on the paths from an input,
+  # launched and captured by the related clock. Paths to output ports
+  # belong to the pin-to-pin arcs.
+  proc check_slack {pin related rf side} {
+    set worst ""
+    foreach end [find_timing_paths -${rf}_from [get_ports $pin] -path_delay $side \
+                   -group_path_count 1000 -endpoint_path_count 4] {
+      if {[[get_property $end endpoint] is_top_level_port]} {
+        continue
+      }
+      if {[catch {list [get_name [get_property $end startpoint_clock]] \
+                    [get_name [get_property $end endpoint_clock]]} clocks]} {
+        continue
+      }
+      if {[lindex $clocks 0] ne $related || [lindex $clocks 1] ne $related} {
+        continue
+      }
+      set slack [get_property $end slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+    return $worst
   }
 
   # Clock tree latency of each clock and edge, {clock edge min max}. The
@@ -296,83 +345,221 @@ if {$step eq "model"} {
       dict set arcs [list $pin $related $type $group] ""
     }
   }
+  if {[dict size $arcs] == 0} {
+    fail "the model writer gave no arcs"
+  }
 
-  # A port arc moves by the slack that the derates take. A clock tree arc
-  # grows as the clock's latency grows with them, since the report's
-  # latency takes in the SRAM clock pins and the model's does not.
-  foreach key [dict keys $arcs] {
+  # Late and early path of each delay arc, with the derates. The late
+  # value moves by the slack that the derates take from the latest path,
+  # and the early value lies below it by the spread between the latest and
+  # the earliest arrival.
+  set late_slack {}
+  set early_shift {}
+  set unmatched {}
+  dict for {key unused} $arcs {
     lassign $key pin related type group
-    if {![string match *_clock_tree_path $type]} {
-      dict set arcs $key [arc_slack $pin $related $type $group]
+    switch -- $type {
+      rising_edge - combinational {
+        set rf [rf_of $group]
+        set late  [output_path $pin $related $type $rf max]
+        set early [output_path $pin $related $type $rf min]
+        if {$late eq "" || $early eq ""} {
+          lappend unmatched $key
+          continue
+        }
+        dict set late_slack $key [lindex $late 0]
+        dict set early_shift $key [expr {[lindex $early 1] - [lindex $late 1]}]
+      }
+      setup_rising - hold_rising - min_clock_tree_path - max_clock_tree_path {
+      }
+      default {
+        fail "the model has an arc of type $type at $pin, which this step does not set"
+      }
     }
   }
   set derated_latencies [tree_latencies]
+
+  # The same late paths without the derates
   unset_timing_derate
   set plain_latencies [tree_latencies]
-
-  set unmatched {}
-  dict for {key derated} $arcs {
+  set values {}
+  dict for {key slack} $late_slack {
     lassign $key pin related type group
-    if {[string match *_clock_tree_path $type]} {
-      set edge [expr {$group eq "cell_rise" ? "rise" : "fall"}]
-      set side [expr {$type eq "max_clock_tree_path" ? 1 : 0}]
-      if {![dict exists $derated_latencies $pin $edge]} {
-        lappend unmatched $key
-        continue
-      }
-      dict set arcs $key [list scale [expr {[lindex [dict get $derated_latencies $pin $edge] $side] \
-                                            / [lindex [dict get $plain_latencies $pin $edge] $side]}]]
-      continue
-    }
-    set plain [arc_slack $pin $related $type $group]
-    if {$derated eq "" || $plain eq ""} {
+    set plain [output_path $pin $related $type [rf_of $group] max]
+    if {$plain eq ""} {
       lappend unmatched $key
       continue
     }
-    dict set arcs $key [list add [expr {$plain - $derated}]]
+    dict set values $key [list add [expr {[lindex $plain 0] - $slack}]]
+  }
+  foreach line $derate_lines {
+    uplevel #0 $line
+  }
+
+  # A clock tree arc grows as the clock's latency grows with the derates,
+  # since the report's latency takes in the SRAM clock pins and the
+  # model's does not
+  dict for {key unused} $arcs {
+    lassign $key pin related type group
+    if {![string match *_clock_tree_path $type]} {
+      continue
+    }
+    set edge [expr {$group eq "cell_rise" ? "rise" : "fall"}]
+    set side [expr {$type eq "max_clock_tree_path" ? 1 : 0}]
+    if {![dict exists $derated_latencies $pin $edge]} {
+      lappend unmatched $key
+      continue
+    }
+    dict set values $key [list scale [expr {[lindex [dict get $derated_latencies $pin $edge] $side] \
+                                           / [lindex [dict get $plain_latencies $pin $edge] $side]}]]
+  }
+
+  # Check arcs. An input whose paths reach a register of another clock
+  # than its own budget's is launched by that clock too, so that each
+  # arc's paths start at its own clock's edge. Paths from one clock to
+  # another are set aside: a check arc is judged against its own clock.
+  foreach launch [all_clocks] {
+    foreach capture [all_clocks] {
+      if {[get_name $launch] ne [get_name $capture]} {
+        set_false_path -from $launch -to $capture
+      }
+    }
+  }
+  dict for {key unused} $arcs {
+    lassign $key pin related type group
+    if {$type in {setup_rising hold_rising}} {
+      set_input_delay 0 -clock [get_clocks $related] -add_delay [get_ports $pin]
+    }
+  }
+  # Ports whose paths the constraints bound by set_max_delay. Their setup
+  # arcs take a guard of 0.25 ps: the chip's driver sees the model's
+  # pin as one lumped load rather than the routed net, and that alone left
+  # such an arc up to 0.07 ps optimistic against flat timing at SS.
+  set bound_guard 0.25
+  set bounded {}
+  set statement ""
+  set model_sdc [open $views/logs/${top}_func_$corner.model.sdc]
+  foreach line [split [read $model_sdc] "\n"] {
+    if {[string index $line end] eq "\\"} {
+      append statement [string range $line 0 end-1] " "
+      continue
+    }
+    append statement $line
+    if {[regexp {^set_max_delay .*-from (.*)$} $statement -> sources]} {
+      regsub { -to .*$} $sources {} sources
+      foreach {match port} [regexp -all -inline {\[get_ports \{([^\}]*)\}\]} $sources] {
+        dict set bounded $port 1
+      }
+    }
+    set statement ""
+  }
+  close $model_sdc
+  if {[dict size $bounded] == 0} {
+    fail "no input port under a set_max_delay bound in the constraints"
+  }
+  puts "Ports under a max_delay bound: [lsort [dict keys $bounded]]"
+
+  dict for {key unused} $arcs {
+    lassign $key pin related type group
+    if {$type ni {setup_rising hold_rising}} {
+      continue
+    }
+    set side  [expr {$type eq "setup_rising" ? "max" : "min"}]
+    set slack [check_slack $pin $related [rf_of $group] $side]
+    if {$slack eq ""} {
+      lappend unmatched $key
+      continue
+    }
+    # A setup arc S is met when the input arrives by the period less the
+    # uncertainty less S, and a hold arc H when it arrives after H and the
+    # uncertainty, both from the clock's edge at the port. The values are
+    # rounded up, so that the model is never the more optimistic.
+    if {$type eq "setup_rising"} {
+      set period [get_property [get_clocks $related] period]
+      set value  [expr {$period - [dict get $uncertainty $related setup] - $slack}]
+      if {[dict exists $bounded $pin]} {
+        set value [expr {$value + $bound_guard}]
+      }
+    } else {
+      set value  [expr {-$slack - [dict get $uncertainty $related hold]}]
+    }
+    dict set values $key [list set [expr {ceil($value * 1e5) / 1e5}]]
   }
   if {[llength $unmatched] > 0} {
-    fail "[llength $unmatched] arcs of the model have no path to derate: [lrange $unmatched 0 3]"
+    fail "[llength $unmatched] arcs of the model have no path: [lrange $unmatched 0 3]"
   }
 
-  # The delay and check tables take the change, the transitions stay
-  set patched {}
-  set moved 0
-  set largest 0.0
-  set group ""
-  foreach line $lines {
-    if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin] || [regexp {^\s*timing\(\)} $line]} {
-      set related ""
-      set type ""
-    }
-    regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related
-    regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type
-    if {[regexp {^\s*(\w+)\([^)]*\)\s*\{} $line -> opened]} {
-      set group $opened
-    }
-    set key [list $pin $related $type $group]
-    if {[dict exists $arcs $key] && [regexp {^(\s*values\(")([^"]*)("\);?\s*)$} $line -> head numbers tail]} {
-      lassign [dict get $arcs $key] kind amount
-      set shifted {}
-      foreach number [split $numbers ","] {
-        set value [string trim $number]
-        set new_value [expr {$kind eq "add" ? $value + $amount : $value * $amount}]
-        set largest [expr {max($largest, abs($new_value - $value))}]
-        lappend shifted [format %.5f $new_value]
+  # --------------------------------------------------------------------------
+  # The two libraries
+  # --------------------------------------------------------------------------
+
+  # Delay tables take the late change, and in the early library the early
+  # shift as well; transitions stay. Check tables are scalars and take
+  # their value.
+  proc write_model {lines arcs values shifts library path} {
+    set patched {}
+    set moved 0
+    set pin ""
+    set related ""
+    set type ""
+    set group ""
+    set group_template ""
+    foreach line $lines {
+      if {[regexp {^\s*pin\("?([^")]+)"?\)\s*\{} $line -> pin] || [regexp {^\s*timing\(\)} $line]} {
+        set related ""
+        set type ""
       }
-      set line "$head[join $shifted ,]$tail"
-      incr moved
+      regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related
+      regexp {^\s*timing_type\s*:\s*(\w+)} $line -> type
+      if {[regexp {^\s*(\w+)\(([^)]*)\)\s*\{} $line -> opened template]} {
+        set group $opened
+        set group_template $template
+      }
+      if {[regexp {^library \(} $line]} {
+        set line "library ($library) \{"
+      }
+      set key [list $pin $related $type $group]
+      if {[dict exists $arcs $key] && [regexp {^(\s*values\(")([^"]*)("\);?\s*)$} $line -> head numbers tail]} {
+        lassign [dict get $values $key] kind amount
+        set shift [expr {[dict exists $shifts $key] ? [dict get $shifts $key] : 0.0}]
+        if {$kind eq "set" && ($group_template ne "scalar" || [llength [split $numbers ","]] != 1)} {
+          fail "check arc $key is not a scalar"
+        }
+        set new {}
+        foreach number [split $numbers ","] {
+          set value [string trim $number]
+          switch -- $kind {
+            add   { set value [expr {$value + $amount + $shift}] }
+            scale { set value [expr {$value * $amount}] }
+            set   { set value $amount }
+          }
+          lappend new [format %.5f $value]
+        }
+        set line "$head[join $new ,]$tail"
+        incr moved
+      }
+      lappend patched $line
     }
-    lappend patched $line
+    if {$moved != [dict size $arcs]} {
+      fail "$moved tables set for [dict size $arcs] arcs of the model"
+    }
+    set output [open $path w]
+    puts -nonewline $output [join $patched "\n"]
+    close $output
+    return $moved
   }
-  if {$moved != [dict size $arcs]} {
-    fail "$moved tables moved for [dict size $arcs] arcs of the model"
-  }
-  puts [format "Derates put into %d tables of the model, by up to %.2f ps" $moved $largest]
 
-  set output [open $views/logs/${top}_$corner.written.lib w]
-  puts -nonewline $output [join $patched "\n"]
-  close $output
+  set moved [write_model $lines $arcs $values {} ${top}_${corner}_late \
+               $views/logs/${top}_${corner}_late.written.lib]
+  write_model $lines $arcs $values $early_shift ${top}_${corner}_early \
+    $views/logs/${top}_${corner}_early.written.lib
+
+  set largest_shift 0.0
+  dict for {key shift} $early_shift {
+    set largest_shift [expr {min($largest_shift, $shift)}]
+  }
+  puts [format "Late and early libraries written: %d tables, early delay arcs up to %.2f ps below the late" \
+          $moved [expr {-$largest_shift}]]
   exit 0
 }
 

@@ -174,7 +174,8 @@ reason = "a beat that finds the output register empty is loaded into it at once,
 # the build. The copies run side by side, so each check gets one thread,
 # and -o keeps make from remaking the layout stages behind a file. Two are
 # planted only at a release: the scan shift simulation takes about four
-# minutes a run, and the pin agreement reads the views of make release.
+# minutes a run, and the pin agreement and the model comparison read the
+# views of make release.
 [[fault]]
 name    = "clock_trunk_off_layer"
 build   = "python3 tests/cases/clock_trunk_off_layer.py build/flow/final.def build/flow/final.def"
@@ -224,35 +225,46 @@ build   = "python3 tests/cases/lef_short_bus.py build/release/rast_tile.lef buil
 command = "make check-pins"
 says    = "pin_agreement: FAIL LEF east_data: bits 0 to 254"
 needs   = ["build/release/rast_tile.lef", "build/release/rast_tile.v", "build/release/rast_tile_physical.v",
-           "build/release/rast_tile_SS.lib", "build/release/rast_tile_TT.lib", "build/release/rast_tile_FF.lib"]
+           "build/release/rast_tile_SS_late.lib", "build/release/rast_tile_SS_early.lib",
+           "build/release/rast_tile_TT_late.lib", "build/release/rast_tile_TT_early.lib",
+           "build/release/rast_tile_FF_late.lib", "build/release/rast_tile_FF_early.lib"]
+release = true
+
+[[fault]]
+name    = "early_library_late_arcs"
+build   = "python3 tests/cases/early_library_late_arcs.py build/release/rast_tile_FF_late.lib build/release/rast_tile_FF_early.lib"
+command = "make compare-model MODEL_CORNERS=FF THREADS=1"
+says    = "model_timing: FAIL FF clock to output, early"
+needs   = ["build/release/rast_tile.v", "build/release/rast_tile_FF.spef", "build/release/rast_tile_func_FF.sdc",
+           "build/release/rast_tile_FF_late.lib", "build/release/rast_tile_FF_early.lib"]
 release = true
 
 # =============================================================================
 # Release
 # =============================================================================
-# The text views and the manifest of release 1.0 equal those of the release
+# The text views and the manifest of release 1.1 equal those of the release
 # built from this layout. The manifest holds the sums of the GDS, SPEF,
 # netlists and Liberty as well.
 [[rebuilt]]
-committed = "release/1.0/rast_tile.lef"
+committed = "release/1.1/rast_tile.lef"
 built     = "build/release/rast_tile.lef"
 
 [[rebuilt]]
-committed = "release/1.0/rast_tile_*.lib"
+committed = "release/1.1/rast_tile_*.lib"
 built     = "build/release/rast_tile_*.lib"
 
 [[rebuilt]]
-committed = "release/1.0/rast_tile_*.sdc"
+committed = "release/1.1/rast_tile_*.sdc"
 built     = "build/release/rast_tile_*.sdc"
 
 [[rebuilt]]
-committed = "release/1.0/rast_tile_pins.csv"
+committed = "release/1.1/rast_tile_pins.csv"
 built     = "build/release/rast_tile_pins.csv"
 
 [[rebuilt]]
-committed = "release/1.0/rast_tile_clock_route.rpt"
+committed = "release/1.1/rast_tile_clock_route.rpt"
 built     = "build/release/rast_tile_clock_route.rpt"
 
 [[rebuilt]]
-committed = "release/1.0/MANIFEST.sha256"
+committed = "release/1.1/MANIFEST.sha256"
 built     = "build/release/MANIFEST.sha256"
