@@ -411,6 +411,24 @@ comes with its failing case and the run that shows the change
        die's measured width and height (246.24 and 123.12 um, a ratio of
        2.000 against 1.99 to 2.01).
      - runs/11, ``goals`` in sign-off
+   * - R32
+     - The Liberty models of release 1.0 carried one clock-to-output arc an
+       output, from the latest path. A chip that read them saw hold at the
+       receivers of the tile's outputs up to 101.27 ps better at SS and
+       44.10 ps better at FF than flat timing of the layout
+       (``east_first``), and the setup arcs of ``core_rst_n`` and
+       ``scan_in`` did not carry their ``set_max_delay`` bounds (from
+       -503.61 to +228.60 ps against flat timing at SS).
+     - Held, fixed
+     - A late and an early library a corner, each written in a session of
+       its own with that corner alone loaded: the early library's output
+       arcs come from the earliest paths with the clock's early latency,
+       and the setup arcs of the bounded ports carry the bound with a
+       guard of 0.25 ps. ``make compare-model`` judges every arc class at
+       SS, TT and FF against flat timing and fails on an early library
+       that carries the late arcs.
+     - runs/12, ``compare-model``; ``early_library_late_arcs`` in
+       sign-off's faults
 
 The tests leave the points below open or only partly shown.
 

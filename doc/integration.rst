@@ -20,7 +20,8 @@ utilization at the floorplan. The routed block holds 87,062 standard
 cells, of which synthesis made 74,798 (runs/09, runs/11).
 
 The figures in these notes come from the layout of release 1.0 and its
-whole sign-off from a clean clone (runs/11), unless another run is named.
+whole sign-off from a clean clone (runs/11), and those of the Liberty
+models of release 1.1 from run 12, unless another run is named.
 That run gave SIGNOFF PASS with the release bars. Section 12 lists what
 stays open.
 
@@ -330,9 +331,12 @@ ends at a macro.
 
 ``make release`` builds the hand-off views from the routed block into
 ``build/release/``. The text views and ``MANIFEST.sha256``, which holds the
-SHA-256 of every file of the hand-off, are kept in ``release/1.0/`` in the
-repository. The GDS, the netlists and the SPEF files stay out of the
-repository, and the manifest identifies them.
+SHA-256 of every file of the hand-off, are kept in the repository, in
+``release/1.1/`` for the current release and in ``release/1.0/`` for the
+first. The GDS, the netlists and the SPEF files stay out of the
+repository, and the manifests identify them. Release 1.1 differs from
+release 1.0 in the Liberty models alone; every other view is the same,
+byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -348,8 +352,12 @@ repository, and the manifest identifies them.
      - Abstract with the outline, the signal pins, the M9 supply straps as
        pins, and obstructions over the whole block on M1 to M9
    * - Liberty
-     - Timing model of the ports in ``func`` with the grade's derates, one
-       file for each of the SS, TT and FF corners
+     - Timing models of the ports in ``func`` with the grade's derates: a
+       late and an early library for each of the SS, TT and FF corners,
+       ``rast_tile_SS_late.lib`` (library ``rast_tile_SS_late``),
+       ``rast_tile_SS_early.lib`` (``rast_tile_SS_early``) and so on, each
+       with the cell ``rast_tile`` (section 8.1). Release 1.0 had one
+       library a corner, ``rast_tile_SS.lib`` and so on.
    * - Netlist
      - Verilog netlist of the routed block with the scan chains stitched,
        once with the physical-only cells (fill, tap, decap) and once
@@ -438,17 +446,143 @@ sequential Liberty with that one condition removed, as sign-off does
 (``scripts/kit_liberty.py``). A chip that times the tile in OpenSTA or
 OpenROAD must read the kit's Liberty the same way.
 
-The Liberty models agree with flat timing of the same ports on the routed
-layout to within 2.7 ps for input setup and hold and for the late clock to
-output (``make compare-model``, runs/11). Two limits remain. The model
-carries one, late clock-to-output arc, so hold at the chip on the tile's
-outputs reads up to 44.1 ps optimistic at FF and 101.3 ps at SS
-(``east_first``, runs/11) and must be timed flat
-with the netlist, the SPEF and the SDC. The functional bounds of
-``scan_in`` and ``core_rst_n``, which the SDC gives by
-``set_max_delay -ignore_clock_latency``, cannot be carried by a check arc,
-and the model's arc from ``core_rst_n`` to ``clk_reg`` must be cut or
-bounded as the block's SDC does.
+The Liberty models are two libraries a corner, written from the routed
+layout and the ``func`` constraints of that corner in a timing session of
+their own, with only that corner's Liberty and parasitics loaded:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - File
+     - Library
+     - Use
+   * - ``rast_tile_SS_late.lib``, ``_TT_late``, ``_FF_late``
+     - ``rast_tile_SS_late`` and so on
+     - Late (max) paths: each clock-to-output and pin-to-pin arc from the
+       latest path, with the clock's late latency
+   * - ``rast_tile_SS_early.lib``, ``_TT_early``, ``_FF_early``
+     - ``rast_tile_SS_early`` and so on
+     - Early (min) paths: each clock-to-output and pin-to-pin arc from the
+       earliest path, with the clock's early latency
+
+Both libraries of a corner hold one cell, ``rast_tile``, with the same
+pins, the same setup and hold arcs and the same clock tree arcs; they
+differ only in the delay tables of the outputs. A timer reads the pair of
+the corner it analyses, the late library as its max library and the early
+library as its min library, in OpenSTA:
+
+.. code-block:: tcl
+
+   read_liberty -max rast_tile_FF_late.lib
+   read_liberty -min rast_tile_FF_early.lib
+
+The arcs carry the grade's derates of that corner, so the tile's instances
+take a cell derate of 1.0 at the chip (section 8.2). The arcs start at the
+tile's clock pins: the models were written with each input's driving cell
+replaced by the transition it gives, so no driver of the clock port is
+counted into them, and the chip's clock tree up to the pin supplies the
+latency. Each setup arc is the clock period less the setup uncertainty
+less the worst slack of the paths from that input to the registers of its
+clock inside the tile, and each hold arc the negated worst hold slack less
+the hold uncertainty, both rounded up to 0.00001 ps, so that a chip that
+adds the block's clock uncertainties reproduces the block's slack.
+
+``make compare-model`` times every port twice at each corner, flat with
+the hand-off netlist, SPEF and SDC, and through the two libraries in a
+top that holds the tile as one instance, with the same constraints, and
+compares the worst slack of each port and clock. Model less flat slack,
+in ps, positive where the models are optimistic (run 12):
+
+.. code-block:: text
+
+       arc                               ports   min, ps   max, ps  largest at
+   SS  input setup                         165     -0.68     -0.44  west_data[53]
+   SS  input hold                          174      0.17      2.61  scan_in[3]
+   SS  clock to output, late               292      1.59      2.74  east_data[110]
+   SS  clock to output, early              292     -0.41      1.34  west_ready
+   TT  input setup                         165     -0.38     -0.24  west_data[53]
+   TT  input hold                          174      0.07      2.18  scan_in[3]
+   TT  clock to output, late               292      0.70      1.19  east_data[110]
+   TT  clock to output, early              292     -0.30      0.76  west_ready
+   FF  input setup                         165     -0.25     -0.09  west_data[53]
+   FF  input hold                          174      0.00      1.80  scan_in[3]
+   FF  clock to output, late               292      0.60      0.94  east_data[110]
+   FF  clock to output, early              292     -0.29      0.46  west_ready
+   SS  input setup, max_delay ports         10     -1.78     -0.18  scan_in[3]
+   TT  input setup, max_delay ports         10     -1.74     -0.21  scan_in[3]
+   FF  input setup, max_delay ports         10     -1.65     -0.23  scan_in[3]
+
+Release 1.0's single-arc models gave the early clock to output up to
++101.27 ps at SS and +44.10 ps at FF (``east_first``), and the bounded
+ports from -503.61 to +228.60 ps at SS (runs/11).
+
+Every port without a bound lies within 3 ps of flat timing either way.
+The largest differences, both optimistic, are the late clock to output
+of ``east_data[110]`` (+2.74 ps at SS) and the hold of ``scan_in[3]``
+(+2.61 ps at SS); they were not traced further. A Liberty pin carries the
+routed net behind it as one lumped load, which alone left a bounded
+port's setup arc up to 0.07 ps optimistic, so each of those arcs takes a
+guard of 0.25 ps, and none is optimistic.
+
+The ports that the SDC bounds by ``set_max_delay -ignore_clock_latency``,
+``core_rst_n`` and ``scan_in[*]``, carry the bound in their setup arcs: a
+timer that checks such an arc against the clock's period finds the slack
+that the bound leaves, measured from the clock's edge at the tile's clock
+pin. The room that each bound leaves the chip's own path to the port,
+flat and through the models, at SS / TT / FF (run 12):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 34 34
+
+   * - Port
+     - Clock
+     - Flat, SS / TT / FF (ps)
+     - Models, SS / TT / FF (ps)
+   * - ``core_rst_n``
+     - ``clk_core``
+     - 627.65 / 779.41 / 849.05
+     - 626.76 / 778.82 / 848.58
+   * - ``core_rst_n``
+     - ``clk_reg``
+     - 1,007.15 / 1,042.90 / 1,058.25
+     - 1,006.96 / 1,042.69 / 1,058.01
+   * - ``scan_in[0]`` to ``[6]``
+     - ``clk_core``
+     - 915.20 / 982.35 / 1,013.40 at the least (``scan_in[1]``)
+     - 914.98 / 982.12 / 1,012.72 at the least
+   * - ``scan_in[7]``
+     - ``clk_reg``
+     - 1,026.41 / 1,053.63 / 1,067.75
+     - 1,026.20 / 1,053.40 / 1,067.52
+
+Each bound is 1,111 ps. The models' room is the smaller at every port and
+corner, by 0.18 to 1.78 ps.
+
+Three things remain for the chip to constrain itself:
+
+* The bound is measured from the clock's arrival at the tile's clock pin,
+  where the SDC's ``-ignore_clock_latency`` ignores the clock latency at
+  both ends. The arc holds the bound, or a tighter one, while the register
+  that launches ``core_rst_n`` or ``scan_in`` is clocked no earlier than
+  the tile's clock pin. Where it is clocked earlier, the chip must bound
+  the path to the port itself.
+* The ``clk_reg`` arcs of ``core_rst_n`` and ``scan_in[7]`` (about 8.7 ns
+  of setup at SS) carry the 1,111 ps bound against ``clk_reg``'s 10 ns
+  period. A chip that takes ``clk_core`` and ``clk_reg`` as asynchronous
+  does not time these arcs, and must bound its own path from the
+  ``clk_core`` register that drives ``core_rst_n`` with
+  ``set_max_delay -ignore_clock_latency`` of the room above (1,007.2 ps at
+  SS, 1,042.9 ps at TT, 1,058.3 ps at FF). The port's input delay of at
+  most 150 ps (section 3.3) already meets it.
+* The arcs carry the derates, so the tile's instances take a cell derate
+  of 1.0 (section 8.2), and the chip's clock uncertainties are added to
+  them as the block's are.
+
+The comparison drives the clock ports with the transitions that their
+assumed drivers give rather than with the driving cells, so that both
+sides see the clock at the tile's clock pin at the edge.
 
 8.2 The grade script
 --------------------
@@ -576,9 +710,17 @@ The block has the known misses and open items below.
        a core reset uses, and shows it only through the image. Software
        cannot tell how many records a core reset discarded, because they
        count only in RECORDS_ACCEPTED.
-   * - The Liberty models' two limits
-     - Hold on the tile's outputs and the functional bounds of ``scan_in``
-       and ``core_rst_n`` must be timed flat (section 8.1).
+   * - The Liberty models differ from flat timing by up to 2.74 ps
+     - Hold of ``scan_in[3]`` reads up to 2.61 ps optimistic at SS and the
+       late clock to output of ``east_data[110]`` 2.74 ps, within the 3 ps
+       of the model comparison and not traced further (section 8.1,
+       runs/12).
+   * - The bounds on ``core_rst_n`` and ``scan_in`` hold from the tile's
+       clock pin
+     - They are carried for a launching register clocked no earlier than
+       the tile's clock pin, and a chip that takes the two clocks as
+       asynchronous must bound its path to ``core_rst_n`` itself
+       (section 8.1).
    * - The grade timing check extracts with the flow's own extractor
      - Only its derates, limits and pin selection are independent of the
        flow.

@@ -123,6 +123,15 @@ cells mean that the stage did not produce the figure.
      - 0
      - 0
      - 12,837
+   * - 12 release 1.1, late and early timing models
+     - ``5550277``
+     - sign-off with the release bars, PASS
+     - +82.2
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 12,837
 
 The layout picture ``layout.png`` shows the routed layout of runs 09 to
-11.
+12.

@@ -15,7 +15,7 @@ trunks on M6 and M7).
 
 ![Routed layout, 246 x 123 um](runs/layout.png)
 
-The picture shows the routed layout of runs 09 to 11: the list buffers in
+The picture shows the routed layout of runs 09 to 12: the list buffers in
 the west third, the framebuffers of lanes 0 to 3 along the north edge and
 of lanes 4 to 7 along the south edge.
 
@@ -79,7 +79,10 @@ Closed:
   wire on M6 and M7), and the grade timing check on the extracted layout
   (aging derates at SS and FF, 60 ps on every clock pin and 90 ps on every
   other pin at SS). Each is also planted as a fault in sign-off.
-- Release 1.0, below.
+- Release 1.0 and release 1.1, below. Release 1.1 carries a late and an
+  early Liberty model a corner, which agree with flat timing of the same
+  ports within 3 ps and carry the bounds on `core_rst_n` and `scan_in`
+  (run 12).
 
 Open:
 
@@ -99,14 +102,19 @@ Open:
   failed alone.
 - The grade timing check extracts with the flow's own extractor, so only
   its derates, limits and pin selection are independent of the flow.
-- The Liberty models of release 1.0 carry one clock-to-output arc an
-  output, from the latest path, so the chip must time hold on the tile's
-  outputs flat, and they do not carry the bounds on `scan_in` and
-  `core_rst_n` (`doc/integration.rst`, section 8.1).
+- The Liberty models of release 1.1: hold of `scan_in[3]` reads up to
+  2.61 ps optimistic at SS and the late clock to output of
+  `east_data[110]` 2.74 ps, within the comparison's 3 ps and not traced
+  further. The bounds on `core_rst_n` and
+  `scan_in` hold from the tile's clock pin, and a chip that takes the two
+  clocks as asynchronous must bound its path to `core_rst_n` itself
+  (`doc/integration.rst`, section 8.1). Release 1.0's models carry one,
+  late clock-to-output arc an output, so with them hold on the tile's
+  outputs must be timed flat.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds run 11's record
+Release 1.0 is commit `302be50`, which adds run 11's record
 (`runs/11_release_signoff.rst`). `make release` builds the hand-off from
 the routed layout into `build/release/`, and `release/1.0/` in the
 repository keeps its text views and `MANIFEST.sha256`, the SHA-256 of
@@ -136,10 +144,71 @@ models' two limits are given in `doc/integration.rst`, section 8.1.
 
 Release 1.0 stays buildable from its own commit. To rebuild it after later
 work, check that commit out on its own, for example with
-`git worktree add ../rast-1.0 COMMIT`, make its `build/` a link to an empty
+`git worktree add ../rast-1.0 302be50`, make its `build/` a link to an empty
 scratch folder, and run `make release` for the views or
 `make signoff SIGNOFF_ARGS=--release` for the whole sign-off with the
 release bars.
+
+## Release 1.1
+
+Release 1.1 is the commit that adds run 12's record
+(`runs/12_release_1_1.rst`); run 12 signed it off from a clean clone of
+`5550277` (SIGNOFF PASS with the release bars, every own and release check
+passing, 8 of 8 faults caught). It changes the Liberty models alone; the layout, the RTL, the
+flow up to the views, the LEF, the netlists, the SPEF, the SDCs, the pin
+map and the clock-route report are those of release 1.0, byte for byte
+(the two manifests differ only in the Liberty rows). `release/1.1/` keeps
+its text views and manifest, and sign-off's `[[rebuilt]]` compares them
+with the views just built.
+
+Each corner now has two libraries, a late and an early one, both with the
+cell `rast_tile`: `rast_tile_SS_late.lib` (library `rast_tile_SS_late`) and
+`rast_tile_SS_early.lib` (`rast_tile_SS_early`), and so on for TT and FF.
+A timer reads the late library as its max library and the early one as
+its min library. Each clock-to-output and pin-to-pin arc of the early
+library comes from the earliest path with the clock's early latency, and
+the setup arcs of `core_rst_n` and `scan_in[*]` carry the bound that the
+block's SDC sets on them by `set_max_delay -ignore_clock_latency`. How to
+read them, and what the chip must still constrain itself, is in
+`doc/integration.rst`, section 8.1.
+
+`make compare-model` now judges every arc class against flat timing of
+the same ports at SS, TT and FF, and fails on any arc it cannot match:
+every port without a bound within 3 ps either way, and the setup of the
+ports under a bound never optimistic. Model less flat slack, in ps
+(positive means the models are optimistic), release 1.0 (run 11) against
+release 1.1 (run 12):
+
+| Corner | Arc | Ports | Release 1.0, ps (run 11) | Release 1.1, ps (run 12) |
+|---|---|---|---|---|
+| SS | input setup | 165 | +1.56 to +2.07 | -0.68 to -0.44 |
+| SS | input hold | 174 | +0.13 to +2.56 | +0.17 to +2.61 |
+| SS | clock to output, late | 292 | +1.54 to +2.69 | +1.59 to +2.74 |
+| SS | clock to output, early | 292 | +34.60 to +101.27 | -0.41 to +1.34 |
+| SS | input setup, bounded ports | 9 / 10 | -503.61 to +228.60 | -1.78 to -0.18 |
+| TT | input setup | 165 | +0.99 to +1.45 | -0.38 to -0.24 |
+| TT | input hold | 174 | -0.11 to +2.14 | +0.07 to +2.18 |
+| TT | clock to output, late | 292 | +0.64 to +1.16 | +0.70 to +1.19 |
+| TT | clock to output, early | 292 | +17.82 to +52.98 | -0.30 to +0.76 |
+| TT | input setup, bounded ports | 9 / 10 | -359.41 to +169.95 | -1.74 to -0.21 |
+| FF | input setup | 165 | +0.75 to +1.12 | -0.25 to -0.09 |
+| FF | input hold | 174 | -0.20 to +1.77 | +0.00 to +1.80 |
+| FF | clock to output, late | 292 | +0.40 to +0.91 | +0.60 to +0.94 |
+| FF | clock to output, early | 292 | +13.69 to +44.10 | -0.29 to +0.46 |
+| FF | input setup, bounded ports | 9 / 10 | -279.06 to +137.22 | -1.65 to -0.23 |
+
+The input hold rows take in the nine bounded ports, whose hold is an
+ordinary check. Release 1.0's comparison timed each bounded port against
+its budget's clock alone (9 rows); release 1.1's times `core_rst_n`
+against both clocks whose registers it reaches (10 rows).
+
+Still open in the models: the hold of `scan_in[3]` reads up to 2.61 ps
+optimistic at SS and the late clock to output of `east_data[110]`
+2.74 ps, within the comparison's 3 ps and not traced further. The bounds
+hold for a launching register clocked no earlier than the tile's clock
+pin, and a chip that takes `clk_core` and `clk_reg` as asynchronous must
+bound its own path to `core_rst_n` (`doc/integration.rst`, section 8.1).
+Everything else that is open is listed under Status.
 
 ## Test command
 
@@ -152,7 +221,8 @@ mutant checks, synthesis and the layout flow through detailed placement,
 the equivalence proof of the placed netlist against the RTL, the early
 sign-off on the placed DEF, the placed-design check (`scripts/check_layout.py`)
 and the project's own checks (scan shift, four-state reset, SLVT share).
-It took 9.4 minutes on 4 threads at `541c811`.
+It took 11 minutes on 4 threads on a clean clone of `3fd6c97` with an
+empty `HOME`.
 
 Other targets: `make signoff` rebuilds the level from the sources to GDS
 and the release, and runs the whole sign-off, the own checks, the grade
