@@ -116,8 +116,9 @@ record in runs/ answers it.
        edge, so a list buffer pointer or a lane's valid bits keep random
        values and an unsent tile leaves east.
      - Medium
-     - The synchronized reset is ORed into every clock gate's enable
-       (section 7).
+     - The synchronized reset is ORed into the enable of every clock
+       gate in front of registers with a reset (section 7). The data
+       register gates of R33 have no reset behind them.
      - Gate-level simulation from random starts in sign-off,
        ``core_reset``
    * - R12
@@ -349,10 +350,10 @@ comes with its failing case and the run that shows the change
        hold the RTL's value for the proofs that pair registers, and most
        readers are AND-OR cells that have no inverted input in the kit.
      - Open
-     - None. A Q-output scan flop, which the kit lacks, or registers that
-       hold the complement, which the register-pairing proofs refuse,
-       would remove them.
-     - runs/09
+     - None then. A Q-output scan flop, which the kit lacks, or registers
+       that hold the complement, which the register-pairing proofs refuse
+       (run 13), would remove them. R34 removes part of them in the RTL.
+     - runs/09, runs/13
    * - R26
      - Records that the core drops while it realigns after a core reset
        count only in ``RECORDS_ACCEPTED``. A core that also counted them
@@ -430,6 +431,105 @@ comes with its failing case and the run that shows the change
      - runs/12, ``compare-model``; ``early_library_late_arcs`` in
        sign-off's faults
 
+5 Area and power recovery
+=========================
+
+Release 1.2 recovers area and power on the outline, pins and constraints
+of release 1.1. Each RTL change below answers a cause that run 13 shows
+in release 1.1's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 30 22
+
+   * - ID
+     - Case
+     - Outcome
+     - Change
+     - Test or run
+   * - R33
+     - 3,627 flops load under an enable multiplexer that reads their own
+       output, on a clock without a gate or behind a gate that is open
+       far more often than they load. The east FIFO's 1,280 entry flops
+       load for one beat in 32 cycles or less, and each lane's drain
+       stages (82 flops) are busy for 9.6% of the workload, yet are
+       clocked with the lane.
+     - Held, fixed
+     - 36 data register gates behind ``clock_gate`` (specification,
+       section 7): the east FIFO entries and output register, the list
+       buffer's write data and queue entries, the west hold register and
+       each lane's drain, convert and pixel stages. The multiplexers go.
+     - Every bench run; ``make equiv``; sign-off ``equiv``, ``rtl``,
+       ``gatesim``, ``power``; runs/14
+   * - R34
+     - Of R25's 7,283 QN inverters, 2,103 sit between flops that copy one
+       another. A netlist whose registers may hold the complement fails
+       sign-off's register-pairing check (run 13, section 4).
+     - Held, fixed in part
+     - The lanes' colour, opacity, word and background chains alternate
+       in polarity in the RTL, and the stored complements are named
+       ``*_n`` (specification, section 9). So do the lanes' captured
+       ``u`` and ``d`` and their pixel register, the east output register
+       and the list buffer's write data.
+     - Every bench run; sign-off ``rtl``, ``equiv``; runs/14
+
+An independent review of R33 and R34 worked cases through the changed RTL
+and specification. It ran the changed RTL in lockstep with release 1.1's,
+on the bench's runs and on random traffic with core resets in mid-drain,
+and found the points below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 30 22
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Test or run
+   * - R35
+     - The specification said that no data register gate can be seen at
+       the ports. ``east_data`` while ``east_valid`` is low keeps the last
+       beat instead of following the lanes, and in lockstep runs it
+       differed from release 1.1 in up to 160,000 cycles, every one with
+       ``east_valid`` low.
+     - Low
+     - The specification says so. ``east_data`` has no meaning while
+       ``east_valid`` is low (interface, section 4), which is unchanged.
+     - Every bench run checks ``east_data`` on each transferred beat
+   * - R36
+     - The east output register's gate also opens in a core reset while
+       beats are queued, so the specification's rule for it was wrong.
+       Nothing reads the value loaded then.
+     - Low
+     - The specification states the case.
+     - ``core_reset``
+   * - R37
+     - R11's fix said that the reset is ORed into every gate's enable,
+       which the data register gates do not do.
+     - Low
+     - R11 now names the gates in front of registers with a reset. No
+       register behind a data register gate has a reset.
+     - Gate-level simulation from random starts in sign-off
+   * - R38
+     - The integration notes gave ``east_ready`` about 500 ps after its
+       budget. It now also ends at the east output register's gate enable,
+       whose clock pin is earlier in the tree than the flops'.
+     - Low
+     - The integration notes give the figure of the release 1.2 layout.
+     - runs/14, sign-off ``slack``
+   * - R39
+     - Seven mutants of the new enables survive the bench: a gate stuck
+       open, or open on a wider condition. In lockstep runs none changed
+       a control output, a valid beat or a register read. A gate's test
+       enable tied low survives as well, since the bench holds
+       ``scan_en`` low.
+     - Low
+     - None in the design. They change power alone and stay survivors, as
+       R29's do. The scan shift simulation of the netlist flushes every
+       chain with ``scan_en`` high.
+     - ``mutants`` in sign-off, ``make scan-shift``
+
 The tests leave the points below open or only partly shown.
 
 * The bench cannot see which framebuffer half a tile uses, so the rule
@@ -447,4 +547,8 @@ The tests leave the points below open or only partly shown.
   itself.
 * The framebuffer read enable and the lane clock gate enable each leave a
   surviving mutant that changes power alone (R29), and the counter-read
-  state leaves one that only a forbidden input shows (R28).
+  state leaves one that only a forbidden input shows (R28). The data
+  register gates' enables leave more such mutants (R39).
+* The lockstep runs of R35 to R39 compared the changed RTL with release
+  1.1's in simulation, which is not a proof. The equivalence proofs
+  compare each netlist with the changed RTL.

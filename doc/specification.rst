@@ -712,13 +712,52 @@ The setup uncertainty is 33 ps on ``clk_core`` and 300 ps on ``clk_reg``,
 and the hold uncertainty is 8 ps on both. Each lane and the list buffer's
 registers run on a gated clock from a ``clock_gate``. The lane's gate also
 clocks its framebuffer, while the list buffer's SRAMs may stay on
-``clk_core``. A framebuffer's read port is enabled only at the edges at
+``clk_core``. Wide data registers that load far less often than every
+cycle have a gate of their own, listed below. Each such gate is open
+exactly at the edges at which its registers load, and each enable implies
+that of the unit's gate where the unit has one, so the registers hold the
+same values at every edge at which they are read. A framebuffer's read port is enabled only at the edges at
 which it samples the read of an issued group or of a drain read. A lane's
 clock gate is enabled only while the core is in reset or while the lane
 holds a broadcast, a drain read or a result in its pipeline, so a lane
 with no work receives no clock edge. Neither rule can be seen at the
 ports, and both save power alone. The ``clk_core`` tree enters at the
 north edge centre, and ``clk_reg`` has a small tree at the register block.
+
+The data registers with a gate of their own are given in the table below.
+None of them has a reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Registers
+     - Bits
+     - Gate open at the edge that
+   * - ``east_if`` entries 0 to 4
+     - 256 each
+     - writes a beat into that entry
+   * - ``east_if`` output register
+     - 256
+     - loads a beat that will be valid after the edge, or is in a core
+       reset with beats queued
+   * - ``list_buffer`` write data
+     - 128
+     - registers a write request
+   * - ``list_buffer`` queue entries 0 to 3
+     - 128 each
+     - pushes a record into that entry
+   * - ``west_if`` hold register
+     - 128
+     - moves a record from the input register into it
+   * - Each lane's drain, convert and pixel stages
+     - 25, 25, 32
+     - has a valid drain read, drain stage or convert stage at its input
+
+A gate that stays closed changes only what a register holds while nothing
+reads it. At the ports, only ``east_data`` while ``east_valid`` is low
+differs from a design without these gates: it keeps the last beat instead
+of following the lanes, and it has no meaning then.
 
 Each domain has an active-low reset pin, ``core_rst_n`` and ``reg_rst_n``,
 driven from a register on the domain's clock, so that it changes only just
@@ -729,7 +768,8 @@ second clock edge after the pin rises. Its two flops are
 the only flops with an asynchronous clear. Every other flop takes a
 synchronous reset from the domain's synchronized reset, so every flop can
 be a mux-scan flop. The synchronized reset is ORed into the enable of every
-clock gate, so gated registers are clocked, and reset, throughout a reset.
+clock gate in front of registers with a reset, so these are clocked, and
+reset, throughout a reset.
 ``west_ready`` and ``east_valid`` are their registers ANDed with
 ``core_rst_n`` itself, so they fall when the pin falls, without waiting for
 a clock edge, and no record or beat moves at the next edge. The registers
@@ -910,8 +950,16 @@ placement after the first global placement. Chains 0 to 6 hold the
 flops. No chain ends on a synchronizer's first stage.
 
 The clock gates are ICG cells (``ICGx1_ASAP7_75t_L``) behind
-``clock_gate``, one for each lane and one for the list buffer's registers.
-``scan_en`` drives their test enable, so every gated flop shifts.
+``clock_gate``: one for each lane and one for the list buffer's registers,
+and the data register gates of section 7, 45 in all. ``scan_en`` drives
+their test enable, so every gated flop shifts.
+
+The scan flops have only an inverted output. A register whose name ends
+in ``_n`` stores the complement of the value that its logic reads, so that
+a chain of registers that copy one another, or a register that drives the
+ports or the macros, needs no inverter behind the flop. Such registers
+alternate in the lanes' colour, opacity and word chains, for example
+``product_color_n`` and ``lookup_color``.
 
 The modes are listed below.
 
