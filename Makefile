@@ -187,6 +187,7 @@ signoff: gds clock-report release
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(RESULTS)/final.v || status=1; \
+	$(MAKE) --no-print-directory cell-count || status=1; \
 	$(MAKE) --no-print-directory grade-timing || status=1; \
 	$(MAKE) --no-print-directory check-handoff-sdc || status=1; \
 	$(MAKE) --no-print-directory check-pins || status=1; \

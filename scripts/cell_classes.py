@@ -148,6 +148,8 @@ def main():
                         help="files listing the cells that hold repairs added")
     parser.add_argument("--groups", type=int, default=10,
                         help="net groups to list for the last stage")
+    parser.add_argument("--max-cells", type=int,
+                        help="fail when the last stage has more standard cells, taps and fill aside")
     arguments = parser.parse_args()
 
     hold_cells = set()
@@ -179,11 +181,21 @@ def main():
                   for count in counts))
 
     stage, components, nets, labels = stages[-1]
-    groups = buffer_groups(components, nets, labels)
-    print()
-    print("Nets with the most added buffers and inverters at %s (driver net, bits as [*])" % stage)
-    for name, count in groups.most_common(arguments.groups):
-        print("  %6d  %s" % (count, name))
+    if arguments.groups > 0:
+        groups = buffer_groups(components, nets, labels)
+        print()
+        print("Nets with the most added buffers and inverters at %s (driver net, bits as [*])" % stage)
+        for name, count in groups.most_common(arguments.groups):
+            print("  %6d  %s" % (count, name))
+
+    if arguments.max_cells is not None:
+        count = counts[-1]
+        placed = sum(count.values()) - sum(count[label] for label in physical)
+        verdict = "PASS" if placed <= arguments.max_cells else "FAIL"
+        print("cell_count: %s %d placed standard cells at %s, at most %d" %
+              (verdict, placed, stage, arguments.max_cells))
+        if verdict == "FAIL":
+            sys.exit(1)
 
 
 if __name__ == "__main__":

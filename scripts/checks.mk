@@ -13,7 +13,7 @@ CHECK_SIM      = $(SIM) $(SIM_THREADS)
 CHECK_TIMEOUT ?= 600
 
 .PHONY: own-checks scan-shift reset-x slvt-share scan-shift-bad reset-x-bad slvt-share-bad \
-        grade-timing grade-timing-bad
+        grade-timing grade-timing-bad cell-count cell-count-bad
 
 # ----------------------------------------------------------------------------
 # Commands
@@ -25,6 +25,11 @@ SCAN_SHIFT = $(PYTHON) scripts/scan_shift/run.py --simulator "$(CHECK_SIM)" --ce
 RESET_X    = $(PYTHON) scripts/reset_x/run.py --simulator "$(CHECK_SIM)" --cells $(CHECK_CELLS) \
                --models $(SIM_MODELS) --timeout $(CHECK_TIMEOUT)
 SLVT_SHARE = $(PYTHON) scripts/slvt_share.py --platform $(PLATFORM_DIR)
+
+# Placed standard cells of the final layout, taps, end caps and fill aside
+CELL_LIMIT ?= 78350
+CELL_DEF   ?= $(RESULTS)/final.def
+CELL_COUNT  = $(PYTHON) scripts/cell_classes.py --groups 0 --max-cells $(CELL_LIMIT)
 
 # Takes --work. It times the final layout, one corner a session.
 GRADE_TIMING = $(PYTHON) scripts/grade_timing/run.py --platform $(PLATFORM_DIR) --tool "$(PNR)" \
@@ -48,6 +53,10 @@ slvt-share:
 	@$(SLVT_SHARE) --netlist $(CHECK_NETLIST)
 
 # Needs the routed layout, which it does not rebuild
+cell-count:
+	@test -f $(CELL_DEF) || { echo "cell_count: FAIL no layout $(CELL_DEF)"; exit 1; }
+	@$(CELL_COUNT) final=$(CELL_DEF)
+
 grade-timing:
 	@$(GRADE_TIMING) --work $(CHECKS_DIR)/grade_timing
 
@@ -96,6 +105,12 @@ slvt-share-bad:
 	@mkdir -p $(CHECK_CASES)
 	@$(PYTHON) tests/cases/slvt_heavy.py $(CHECK_NETLIST) $(CHECK_CASES)/slvt_heavy.v
 	$(call expect_failure,$(SLVT_SHARE) --netlist $(CHECK_CASES)/slvt_heavy.v,$(CHECK_CASES)/slvt_heavy.out,^slvt_share: FAIL [0-9.]+% SLVT is over the limit)
+
+# Ten thousand spare buffers added to the final layout
+cell-count-bad:
+	@mkdir -p $(CHECK_CASES)
+	@$(PYTHON) tests/cases/extra_cells.py $(CELL_DEF) $(CHECK_CASES)/extra_cells.def
+	$(call expect_failure,$(CELL_COUNT) final=$(CHECK_CASES)/extra_cells.def,$(CHECK_CASES)/extra_cells.out,^cell_count: FAIL [0-9]+ placed standard cells)
 
 # The grade script with both aging terms at zero and the clock limit at
 # 90 ps: the derate comparison must fail at both corners

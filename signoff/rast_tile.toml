@@ -150,6 +150,28 @@ reason = "the scan swap and the chains are made after the floorplan and global p
 workload = "test=workload"
 
 # =============================================================================
+# Goals of release 1.2
+# =============================================================================
+# Area and power recovered from release 1.1 on the same outline, pins and
+# constraints, with margins kept. The placed cells are held by make
+# cell-count, on the final DEF.
+[[goal]]
+figure = "power_mw"
+max    = 86.3
+
+[[goal]]
+figure = "cell_area_um2"
+max    = 12200
+
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.040
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.005
+
+# =============================================================================
 # Coverage exclusions
 # =============================================================================
 [[coverage.exclude]]
@@ -211,6 +233,13 @@ command = "make scan-shift THREADS=1"
 says    = "scan_shift: FAIL chains 0 3 in"
 needs   = ["build/flow/final.v"]
 release = true
+
+[[fault]]
+name    = "extra_cells"
+build   = "python3 tests/cases/extra_cells.py build/flow/final.def build/flow/final.def"
+command = "make cell-count"
+says    = "cell_count: FAIL"
+needs   = ["build/flow/final.def"]
 
 [[fault]]
 name    = "slvt_heavy"
