@@ -74,11 +74,14 @@ set_max_transition -clock_path 50 [all_clocks]
 
 # Leaf clusters are held to 24 sinks within 24 um. The default clusters, up
 # to 50 sinks, left leaf nets of 120 um whose far pins reached 69 ps at the
-# slow corner once routed on M2 to M5, over the grade's 60 ps.
+# slow corner once routed on M2 to M5, over the grade's 60 ps. The skew is
+# held to 15 ps, because the 45 branches behind clock gates meet many flops
+# of other branches by direct links, and at 30 ps their hold took 110 more
+# cells.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
                      -root_buf BUFx16f_ASAP7_75t_L \
-                     -max_skew 30 \
+                     -max_skew 15 \
                      -sink_clustering_enable \
                      -sink_clustering_size 24 \
                      -sink_clustering_max_diameter 24
@@ -282,11 +285,36 @@ detailed_placement
 # the 90 ps limit. Their repair runs here with the case analysis lifted.
 # It keeps no margin: a margin of 20% applies to every net and added 2,600
 # buffers, while the ECO stage repairs the few nets that the extracted
-# wires take over the limit. The modes below start afresh.
+# wires take over the limit. The modes below start afresh. The enable's own
+# tree, kept from the repairs of placement, is freed first.
+foreach inst [$block getInsts] {
+  if {[string match scan_enable_buffer_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    [[$inst findITerm Y] getNet] setDoNotTouch 0
+  }
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# The repaired tree is kept from the timing repairs below. They sized 370 of
+# its leaf buffers from BUFx12f up to BUFx24, though the modes hold the
+# enable constant. The ECO stage frees it again for its own repair.
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending] > 0} {
+  set net     [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      $inst setDoNotTouch 1
+      $output setDoNotTouch 1
+      lappend pending $output
+    }
+  }
+}
 
 # ----------------------------------------------------------------------------
 # Corners and modes
@@ -376,7 +404,11 @@ proc worst_setup {} {
   return [lindex [scene_slack func_slow max] 0]
 }
 
-repair_timing -setup -skip_vt_swap
+# As at placement, only the cells of late paths change. Sizing every cell
+# together upsized about 6,000 cells on paths that met, for 190 um2. The
+# repair aims at 50 ps, because its own small margin once left the
+# transmittance loop at 34 ps here, and sign-off asks for 40 with the derates.
+repair_timing -setup -skip_vt_swap -few_cells -setup_margin 50
 detailed_placement
 estimate_parasitics -placement
 report_stage "repair LVT"
@@ -385,7 +417,7 @@ set slvt_limit 0.28
 if {[worst_setup] < 0} {
   unset_dont_use [get_lib_cells $slvt_pattern]
   bar_cells $dont_use_patterns
-  repair_timing -setup
+  repair_timing -setup -few_cells -setup_margin 50
   detailed_placement
   estimate_parasitics -placement
   report_stage "repair SLVT"
@@ -404,7 +436,15 @@ foreach inst [$block getInsts] {
   dict set cells_before_hold [$inst getName] 1
 }
 
+# The SRAM inputs need about 50 ps of hold each, four BUFx2 at the fast
+# corner. The delay cells give 30 ps in the area of 1.4 BUFx2, so this
+# repair may take them: its hold cells fell from 2,690 to 2,050, and those
+# of the final layout from 4,170 to 3,600. The later stages pad small
+# misses and keep to buffers, since HB1 there filled the padding's area
+# budget with more, smaller cells.
+unset_dont_use [get_lib_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5
+bar_cells {HB*_ASAP7*}
 detailed_placement
 estimate_parasitics -placement
 report_stage "repair hold"

@@ -60,6 +60,22 @@ set_mode func_slow
 unset_case_analysis [get_ports scan_en]
 set_scene func_slow
 
+# The enable's tree, kept from the repairs since the tree stage, is freed
+set pending [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending] > 0} {
+  set net     [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      $inst setDoNotTouch 0
+      $output setDoNotTouch 0
+      lappend pending $output
+    }
+  }
+}
+
 set_parasitics_model
 bar_cells [concat $dont_use_patterns $slvt_pattern]
 

@@ -53,6 +53,61 @@ estimate_parasitics -placement
 report_stage "legalized"
 
 # ----------------------------------------------------------------------------
+# Tie cells at the SRAMs
+# ----------------------------------------------------------------------------
+
+# The framebuffers' write masks and top data bits are constant, 557 pins in
+# all. Repair gave each such pin a tie cell of its own, 552 cells. Each run
+# of eight neighbouring pins of one SRAM, 0.8 um of its edge, now shares one
+# tie beside them, kept from the repairs.
+set tie_group 8
+set tie_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match TIE* [$master getName]]} {
+    continue
+  }
+  set sram_pins [dict create]
+  foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+    set load [$iterm getInst]
+    if {[$iterm isInputSignal] && [[$load getMaster] isBlock]} {
+      set box [$iterm getBBox]
+      dict lappend sram_pins [$load getName] [list [$box yMin] [$box xMin] $iterm]
+    }
+  }
+  dict for {sram pins} $sram_pins {
+    set pins [lsort -integer -index 0 $pins]
+    for {set first 0} {$first < [llength $pins]} {incr first $tie_group} {
+      set run [lrange $pins $first [expr {$first + $tie_group - 1}]]
+      set tie [odb::dbInst_create $block $master tie_sram_$tie_count]
+      set net [odb::dbNet_create $block tie_sram_net_$tie_count]
+      [$tie getFirstOutput] connect $net
+      set sum_y 0
+      foreach pin $run {
+        set iterm [lindex $pin 2]
+        $iterm disconnect
+        $iterm connect $net
+        incr sum_y [lindex $pin 0]
+      }
+      $tie setLocation [expr {[lindex $run 0 1] - [$master getWidth]}] [expr {$sum_y / [llength $run]}]
+      $tie setPlacementStatus PLACED
+      $tie setDoNotTouch 1
+      $net setDoNotTouch 1
+      incr tie_count
+    }
+  }
+  set old_net [[$inst getFirstOutput] getNet]
+  if {[$old_net getITermCount] == 1 && [$old_net getBTermCount] == 0} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $old_net
+  }
+}
+puts "Tie cells at SRAM pins: $tie_count"
+connect_supplies
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Electrical repair
 # ----------------------------------------------------------------------------
 
@@ -68,10 +123,12 @@ report_stage "repair_design"
 
 # LVT cells are sized and buffered first. Only paths that still fail may
 # then move to SLVT, whose share of the cells the specification caps.
-# The repair changes only the cells of failing paths. Sizing all cells
+# Both passes change only the cells of failing paths. Sizing all cells
 # together, as it does by default before routing, added 14,500 buffers and
 # upsized 17,700 cells on paths that met, whose shorter early paths then
-# took hold buffers, for 3 ps less setup slack at global routing.
+# took hold buffers, for 3 ps less setup slack at global routing. In the
+# SLVT pass it upsized 14,300 cells and added 1,645 buffers, and the final
+# layout held 900 cells more.
 repair_timing -setup -skip_vt_swap -few_cells
 detailed_placement
 estimate_parasitics -placement
@@ -81,7 +138,7 @@ set slvt_limit 0.28
 if {[worst_slack] < 0} {
   unset_dont_use [get_lib_cells $slvt_pattern]
   bar_cells $dont_use_patterns
-  repair_timing -setup
+  repair_timing -setup -few_cells
   detailed_placement
   estimate_parasitics -placement
   report_stage "repair SLVT"

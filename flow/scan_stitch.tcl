@@ -239,10 +239,12 @@ close $report
 # Scan enable tree
 # ----------------------------------------------------------------------------
 
-# Splits load pins into groups of at most the given size, halving the longer
-# side of their box each time.
+# Splits load pins into as few groups of at most the given size as there
+# can be, cutting the longer side of their box each time in proportion to
+# the groups on either side.
 proc split_loads {pins limit} {
-  if {[llength $pins] <= $limit} {
+  set count [llength $pins]
+  if {$count <= $limit} {
     return [list $pins]
   }
   set xs {}
@@ -258,33 +260,49 @@ proc split_loads {pins limit} {
   foreach pin $pins x $xs y $ys {
     lappend keyed [list [expr {$wide ? $x : $y}] $pin]
   }
-  set keyed [lsort -integer -index 0 $keyed]
-  set half  [expr {[llength $keyed] / 2}]
-  set low   {}
-  set high  {}
-  foreach item [lrange $keyed 0 [expr {$half - 1}]] {
+  set keyed  [lsort -integer -index 0 $keyed]
+  set groups [expr {($count + $limit - 1) / $limit}]
+  set cut    [expr {int(round(double($count) * ($groups / 2) / $groups))}]
+  set low    {}
+  set high   {}
+  foreach item [lrange $keyed 0 [expr {$cut - 1}]] {
     lappend low [lindex $item 1]
   }
-  foreach item [lrange $keyed $half end] {
+  foreach item [lrange $keyed $cut end] {
     lappend high [lindex $item 1]
   }
   return [concat [split_loads $low $limit] [split_loads $high $limit]]
 }
 
-# The enable reaches every scan flop. Repair need not buffer it, since the
-# functional constraints hold it constant, so it gets a tree here, in levels
-# of at most 24 loads.
-set fanout_limit  24
-set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
-set level 0
-while {1} {
+proc input_loads {net} {
   set loads {}
-  foreach iterm [$scan_enable getITerms] {
+  foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} {
       lappend loads $iterm
     }
   }
-  if {[llength $loads] <= $fanout_limit} {
+  return $loads
+}
+
+# The enable reaches every scan flop. Repair need not buffer it, since the
+# functional constraints hold it constant, so it gets a tree here. A scan
+# pin loads 1.05 fF, so a leaf BUFx12f drives 32 of them and their wire in
+# about 60 ps at the slow corner. Leaves of 24 pins behind BUFx4 reached
+# 110 ps, and repair then added 470 buffers behind them. Upper levels drive
+# at most 8 buffer inputs over longer wires. The tree is kept from the
+# repairs of placement, whose setup repair took out leaf buffers under the
+# functional case analysis and left up to 96 scan pins on one upper net.
+set leaf_fanout   32
+set upper_fanout  8
+set leaf_master   [$db findMaster BUFx12f_ASAP7_75t_L]
+set upper_master  [$db findMaster BUFx16f_ASAP7_75t_L]
+set buffer_master $leaf_master
+set fanout_limit  $leaf_fanout
+set tree_cells    {}
+set level 0
+while {1} {
+  set loads [input_loads $scan_enable]
+  if {$level > 0 && [llength $loads] <= $upper_fanout} {
     break
   }
   set index 0
@@ -304,10 +322,35 @@ while {1} {
     [$buffer findITerm Y] connect $net
     $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
     $buffer setPlacementStatus PLACED
+    lappend tree_cells $buffer
     incr index
   }
   puts "Scan enable: level $level, $index buffers"
+  set buffer_master $upper_master
+  set fanout_limit  $upper_fanout
   incr level
+}
+
+# The top level is driven from beside the port, so that the port's own
+# driver sees one short wire.
+set root     [odb::dbInst_create $block $upper_master scan_enable_buffer_root]
+set root_net [odb::dbNet_create $block scan_enable_root]
+foreach iterm [input_loads $scan_enable] {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+[$root findITerm A] connect $scan_enable
+[$root findITerm Y] connect $root_net
+set pin_box [[$block findBTerm scan_en] getBBox]
+set dbu     [$block getDbUnitsPerMicron]
+$root setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+                  [expr {min([$pin_box yMin], [[$block getDieArea] yMax] - 2 * $dbu)}]
+$root setPlacementStatus PLACED
+lappend tree_cells $root
+
+foreach buffer $tree_cells {
+  $buffer setDoNotTouch 1
+  [[$buffer findITerm Y] getNet] setDoNotTouch 1
 }
 
 connect_supplies
