@@ -72,7 +72,7 @@ read_sdc -read_dir /opt/signoff constraints/func.sdc
 # =============================================================================
 # Build
 # =============================================================================
-synthesize -goal area -stages $out_dir/stages
+synthesize -goal area -tries 4 -stages $out_dir/stages
 write_netlist $out_dir/$top.v
 
 # =============================================================================
