@@ -417,7 +417,7 @@ set slvt_limit 0.28
 if {[worst_setup] < 0} {
   unset_dont_use [get_lib_cells $slvt_pattern]
   bar_cells $dont_use_patterns
-  repair_timing -setup -few_cells -setup_margin 50
+  repair_timing -setup -setup_margin 50
   detailed_placement
   estimate_parasitics -placement
   report_stage "repair SLVT"

@@ -244,46 +244,31 @@ connect_supplies
 # Pins
 # ----------------------------------------------------------------------------
 
-proc port_names {pattern} {
-  set names {}
-  foreach port [get_ports $pattern] {
-    lappend names [get_full_name $port]
+# The pins stay where release 1.1 placed them, since the SoC routes to them.
+# That placement kept west pins on the left edge, east pins on the right,
+# the clocks at the north edge centre, the other north pins between 22% and
+# 49% of the width, and every north pin clear of the M5 strap pairs. The
+# pin map gives each pin's layer and centre. A pin is 0.024 um wide and
+# 0.084 um deep into the die. The map's first seven fields hold no quotes.
+set pin_map [open release/1.1/rast_tile_pins.csv]
+set pin_count 0
+while {[gets $pin_map line] >= 0} {
+  if {[string match "#*" $line] || [string match "port,*" $line]} {
+    continue
   }
-  return $names
-}
-
-set north_ports [lsort -unique [concat [port_names reg_*] [port_names scan_*] \
-                                     [port_names test_mode] [port_names *_rst_n]]]
-set north_west  [format %.3f [expr {0.22 * $width}]]
-set north_east  [format %.3f [expr {0.49 * $width}]]
-
-set_io_pin_constraint -pin_names [port_names west_*] -region left:*
-set_io_pin_constraint -pin_names [port_names east_*] -region right:*
-set_io_pin_constraint -pin_names $north_ports -region top:$north_west-$north_east
-
-# Clocks enter at the north edge centre, where the trunks start
-set centre [expr {$width / 2.0}]
-place_pin -pin_name clk_core -layer M5 -location [list $centre $height] -force_to_die_boundary
-place_pin -pin_name clk_reg  -layer M5 -location [list [expr {$centre - 1.0}] $height] \
-          -force_to_die_boundary
-
-# The north pins keep clear of the power grid's M5 strap pairs, which are
-# drawn later at a pitch of 5.4 um, each pair from 0.24 to 0.552 um past its
-# pitch line. A pin on a strap would be shorted to the supply.
-set strap_pitch  5.4
-set strap_first  0.24
-set strap_last   0.552
-set strap_margin 0.15
-set strap_excludes {}
-for {set x $strap_first} {$x < $north_east} {set x [expr {$x + $strap_pitch}]} {
-  set strap_end [expr {$x + $strap_last - $strap_first}]
-  if {$strap_end + $strap_margin > $north_west} {
-    lappend strap_excludes -exclude [format "top:%.3f-%.3f" [expr {$x - $strap_margin}] \
-                                             [expr {$strap_end + $strap_margin}]]
+  lassign [split $line ,] port bit direction edge layer x y
+  set name [expr {$bit eq "" ? $port : "$port\[$bit\]"}]
+  if {$edge eq "north"} {
+    set size {0.024 0.084}
+  } else {
+    set size {0.084 0.024}
   }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size -force_to_die_boundary
+  incr pin_count
 }
-
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0 \
-           -min_distance 2 -min_distance_in_tracks {*}$strap_excludes
+close $pin_map
+if {$pin_count != [llength [get_ports *]]} {
+  fail "the pin map places $pin_count pins of [llength [get_ports *]]"
+}
 
 save_checkpoint 1_floorplan

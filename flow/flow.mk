@@ -50,7 +50,8 @@ endef
 # Stages
 # ----------------------------------------------------------------------------
 
-$(RESULTS)/1_floorplan.stamp: flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST) $(CONSTRAINTS) FORCE
+$(RESULTS)/1_floorplan.stamp: flow/floorplan.tcl $(FLOW_COMMON) $(NETLIST) $(CONSTRAINTS) \
+		release/1.1/rast_tile_pins.csv FORCE
 	$(stamp_inputs)
 $(RESULTS)/1_floorplan.odb: $(RESULTS)/1_floorplan.stamp
 	$(call run_stage,1_floorplan,floorplan)
