@@ -234,10 +234,12 @@ says    = "scan_shift: FAIL chains 0 3 in"
 needs   = ["build/flow/final.v"]
 release = true
 
+# The goal of 78,350 placed cells is open, so this fault holds the check to
+# 85,000, between the layout's count and the bad input's.
 [[fault]]
 name    = "extra_cells"
 build   = "python3 tests/cases/extra_cells.py build/flow/final.def build/flow/final.def"
-command = "make cell-count"
+command = "make cell-count CELL_LIMIT=85000"
 says    = "cell_count: FAIL"
 needs   = ["build/flow/final.def"]
 
