@@ -525,9 +525,12 @@ and found the points below.
        enable tied low survives as well, since the bench holds
        ``scan_en`` low.
      - Low
-     - None in the design. They change power alone and stay survivors, as
-       R29's do. The scan shift simulation of the netlist flushes every
-       chain with ``scan_en`` high.
+     - None in the design. They change power alone and would stay
+       survivors, as R29's do. Sign-off's own draw of 50 mutants reaches
+       none of them and leaves the three survivors of R28 and R29 (28 of
+       30, 19 of 20); one gate's test enable stuck high is set aside by
+       its rule as a change of scan mode alone. The scan shift simulation
+       of the netlist flushes every chain with ``scan_en`` high.
      - ``mutants`` in sign-off, ``make scan-shift``
 
 The tests leave the points below open or only partly shown.

@@ -15,15 +15,17 @@ interface specification.
 
 The block contains eight lanes (``LANES = 8``), two ``fakeram_256x128``
 list buffers and eight ``fakeregfile_64x64`` framebuffers. Its outline is a
-246.24 x 123.12 um rectangle, long axis west to east, at 52.9%
-utilization at the floorplan. The routed block holds 87,062 standard
-cells, of which synthesis made 74,798 (runs/09, runs/11).
+246.24 x 123.12 um rectangle, long axis west to east, which the frozen
+RTL filled to 52.9% at the floorplan and release 1.2 to 51.3%. The routed
+block of release 1.2 holds 80,845 standard cells, of which synthesis made
+68,441 (runs/14).
 
-The figures in these notes come from the layout of release 1.0 and its
-whole sign-off from a clean clone (runs/11), and those of the Liberty
-models of release 1.1 from run 12, unless another run is named.
-That run gave SIGNOFF PASS with the release bars. Section 12 lists what
-stays open.
+The figures in these notes come from the layout of release 1.2 and its
+whole sign-off from a clean clone (runs/14), unless another run is named.
+That run gave SIGNOFF OPEN: every check passed but the goal on cell area,
+which is the release's own and not a limit of the specification.
+Releases 1.0 and 1.1 were signed off with the release bars (runs/11 and
+runs/12). Section 12 lists what stays open.
 
 2 Ports and protocols
 =====================
@@ -122,7 +124,7 @@ Both clocks enter at the north edge centre. ``clk_core`` must run whenever
 the counters are read. The block's clock insertion delay to its registers
 is part of the chip's clock balance, because the port budgets of section 4
 are measured from the clock's mean arrival at those registers. The
-``clk_core`` insertion delay is given below (runs/11).
+``clk_core`` insertion delay is given below (runs/14).
 
 .. list-table::
    :header-rows: 1
@@ -133,12 +135,13 @@ are measured from the clock's mean arrival at those registers. The
      - TT
      - FF
    * - ``clk_core`` insertion delay at the registers
-     - 242.4 ps
-     - 174.8 ps
-     - 142.5 ps
+     - 272.5 ps
+     - 197.3 ps
+     - 161.7 ps
 
-The sign-off run measured 17.7 ps of clock skew and 7.1 ps of skew at the
-port registers.
+The sign-off run measured 21.7 ps of clock skew and 8.0 ps of skew at the
+port registers. Release 1.1's insertion delay was 242.4, 174.8 and
+142.5 ps; the chip's clock balance must follow the new figures.
 
 3.2 Modes
 ---------
@@ -231,7 +234,11 @@ Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R``, and every
 output to drive a load of 10 fF. A stronger driver and a smaller load are
 safe. A weaker driver, a larger load or a longer wire must be buffered
 close to the pin or taken out of the budget outside. Inside the block,
-``east_ready`` has about 500 ps after its 560 ps budget. Every other
+``east_ready`` ends at the east FIFO's state registers and at the enable
+of the east output register's clock gate, whose clock pin lies earlier in
+the tree than the registers'. The flow's timing of the routed layout of
+release 1.2 leaves these paths 137 ps and 167 ps to spare at SS with the
+grade's derates. Every other
 functional output comes from a register, and every other functional input
 is registered at the edge.
 
@@ -298,7 +305,7 @@ The chip's grid connects to the M9 straps from above. The static IR drop
 limit of 3% per rail (18.9 mV at 0.63 V) is the block's own, measured from
 its M9 pins at the slow corner in ``func``. The drop of the chip's grid down
 to those pins adds to it and must fit the chip's share of the supply
-budget. The sign-off run gave 1.37% (8.6 mV), an estimate because it rests
+budget. The sign-off run gave 1.37% (8.6 mV, runs/14), an estimate because it rests
 on the SRAMs' assumed power (section 7).
 
 6 Scan
@@ -309,7 +316,7 @@ mux-scan flop, and the flops form eight chains. Chain ``n`` runs from
 ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 hold the ``clk_core``
 flops and are balanced, and chain 7 holds the ``clk_reg`` flops. The chains
 hold 12,111 flops in all: chains 0 to 4 hold 1,708 flops each, chains 5
-and 6 hold 1,707 and chain 7 holds 157 (runs/11). The clock tree stage
+and 6 hold 1,707 and chain 7 holds 157 (runs/14). The clock tree stage
 orders the flops of each chain by leaf clock net. The flops have inverting outputs, so a
 chain inverts its data once for each flop. ``scan_en`` also drives the test
 enable of every clock gate, so every gated flop shifts. The chip's test
@@ -332,11 +339,22 @@ ends at a macro.
 ``make release`` builds the hand-off views from the routed block into
 ``build/release/``. The text views and ``MANIFEST.sha256``, which holds the
 SHA-256 of every file of the hand-off, are kept in the repository, in
-``release/1.1/`` for the current release and in ``release/1.0/`` for the
-first. The GDS, the netlists and the SPEF files stay out of the
-repository, and the manifests identify them. Release 1.1 differs from
-release 1.0 in the Liberty models alone; every other view is the same,
-byte for byte.
+``release/1.2/`` for the current release and in ``release/1.1/`` and
+``release/1.0/`` for the earlier ones. The GDS, the netlists and the SPEF
+files stay out of the repository, and the manifests identify them.
+Release 1.1 differs from release 1.0 in the Liberty models alone.
+
+Release 1.2 is a new layout of the same block: the RTL gates wide data
+registers and stores some registers inverted (specification, sections 7
+and 9), and the layout has fewer cells and less power (runs/14). For the
+chip, the outline, the LEF, the pin map, the power pins, the interface
+and the cycle behaviour are those of release 1.1, and so is every delay,
+limit and exception of the SDCs. The GDS, the netlists, the SPEF, the
+Liberty models and the clock-route report are new, and each SDC names a
+register of the new layout as the reference of its port budgets and one
+copy fewer of the core reset synchronizer's output register. A chip that
+timed release 1.1 replaces its Liberty, SDC and parasitic files and
+times again; its floorplan and routes to the pins stay as they are.
 
 .. list-table::
    :header-rows: 1
@@ -401,7 +419,7 @@ The maximum transition is 90 ps on data nets and 60 ps on clock nets at
 the slow corner.
 
 The clock-route report of the sign-off layout gives the trunk wire below
-(runs/11).
+(runs/14).
 
 .. list-table::
    :header-rows: 1
@@ -413,15 +431,15 @@ The clock-route report of the sign-off layout gives the trunk wire below
      - M6 (um)
      - M7 (um)
    * - ``clk_core``
-     - 121
-     - 74.4
-     - 3,402.7
-     - 3,180.8
+     - 221
+     - 107.2
+     - 4,638.8
+     - 4,536.1
    * - ``clk_reg``
      - 2
-     - 0.9
-     - 38.5
-     - 13.6
+     - 1.2
+     - 47.5
+     - 14.7
 
 The trunk wire on M2 to M5 consists of short pieces within 3 um of the
 nets' own pins, which the report counts as the vias down to them. Its
@@ -435,7 +453,7 @@ against the register that carries the clock's mean arrival at that
 corner, so a timer reads it as it stands. Read with the hand-off netlist,
 the SPEF and the kit's Liberty, the six files reproduce the sign-off run's
 worst setup and hold slack of each mode and corner within 1 ps
-(``make check-handoff-sdc``, runs/11). The derates act only in a timer's
+(``make check-handoff-sdc``, runs/14). The derates act only in a timer's
 on-chip-variation analysis, which OpenSTA uses by default.
 
 The kit's clock gate cells (``ICG*``) carry a condition on their falling
@@ -492,45 +510,50 @@ adds the block's clock uncertainties reproduces the block's slack.
 the hand-off netlist, SPEF and SDC, and through the two libraries in a
 top that holds the tile as one instance, with the same constraints, and
 compares the worst slack of each port and clock. Model less flat slack,
-in ps, positive where the models are optimistic (run 12):
+in ps, positive where the models are optimistic (runs/14):
 
 .. code-block:: text
 
        arc                               ports   min, ps   max, ps  largest at
-   SS  input setup                         165     -0.68     -0.44  west_data[53]
-   SS  input hold                          174      0.17      2.61  scan_in[3]
-   SS  clock to output, late               292      1.59      2.74  east_data[110]
-   SS  clock to output, early              292     -0.41      1.34  west_ready
-   TT  input setup                         165     -0.38     -0.24  west_data[53]
-   TT  input hold                          174      0.07      2.18  scan_in[3]
-   TT  clock to output, late               292      0.70      1.19  east_data[110]
-   TT  clock to output, early              292     -0.30      0.76  west_ready
-   FF  input setup                         165     -0.25     -0.09  west_data[53]
-   FF  input hold                          174      0.00      1.80  scan_in[3]
-   FF  clock to output, late               292      0.60      0.94  east_data[110]
-   FF  clock to output, early              292     -0.29      0.46  west_ready
-   SS  input setup, max_delay ports         10     -1.78     -0.18  scan_in[3]
-   TT  input setup, max_delay ports         10     -1.74     -0.21  scan_in[3]
-   FF  input setup, max_delay ports         10     -1.65     -0.23  scan_in[3]
+   SS  input setup                         165     -1.05     -0.32  east_ready
+   SS  input hold                          174     -1.42      2.53  scan_in[5]
+   SS  clock to output, late               292      0.63      2.72  reg_rdata[22]
+   SS  clock to output, early              292     -0.36      1.33  west_ready
+   TT  input setup                         165     -0.85     -0.10  east_ready
+   TT  input hold                          174     -1.44      2.40  scan_in[5]
+   TT  clock to output, late               292      0.39      1.21  reg_rdata[22]
+   TT  clock to output, early              292     -0.35      0.76  west_ready
+   FF  input setup                         165     -0.74     -0.02  east_ready
+   FF  input hold                          174     -1.51      1.62  scan_in[5]
+   FF  clock to output, late               292      0.37      0.98  reg_rdata[22]
+   FF  clock to output, early              292     -0.32      0.46  west_ready
+   SS  input setup, max_delay ports         10     -3.19     -0.17  scan_in[5]
+   TT  input setup, max_delay ports         10     -3.42     -0.20  scan_in[5]
+   FF  input setup, max_delay ports         10     -2.98     -0.23  scan_in[5]
 
 Release 1.0's single-arc models gave the early clock to output up to
 +101.27 ps at SS and +44.10 ps at FF (``east_first``), and the bounded
-ports from -503.61 to +228.60 ps at SS (runs/11).
+ports from -503.61 to +228.60 ps at SS (runs/11). Release 1.1's models
+stayed within 2.74 ps (runs/12).
 
 Every port without a bound lies within 3 ps of flat timing either way.
-The largest differences, both optimistic, are the late clock to output
-of ``east_data[110]`` (+2.74 ps at SS) and the hold of ``scan_in[3]``
-(+2.61 ps at SS); they were not traced further. A Liberty pin carries the
-routed net behind it as one lumped load, which alone left a bounded
-port's setup arc up to 0.07 ps optimistic, so each of those arcs takes a
-guard of 0.25 ps, and none is optimistic.
+The largest optimistic difference is the late clock to output of
+``reg_rdata[22]`` (+2.72 ps at SS), which was not traced further. A
+Liberty pin carries the routed net behind it as one lumped load, which
+alone left a bounded port's setup arc up to 0.07 ps optimistic, so each
+of those arcs takes a guard of 0.25 ps, and none is optimistic. The hold
+arcs of the bounded ports take a guard of 1.5 ps: the scan inputs run far
+to their chains' first flops, and without it the scalar hold arc of
+``scan_in[5]`` read 4.03 ps optimistic at SS, where every other port
+stayed within 1.4 ps. The hold of ``scan_in[5]`` now reads 2.53 ps
+optimistic at SS.
 
 The ports that the SDC bounds by ``set_max_delay -ignore_clock_latency``,
 ``core_rst_n`` and ``scan_in[*]``, carry the bound in their setup arcs: a
 timer that checks such an arc against the clock's period finds the slack
 that the bound leaves, measured from the clock's edge at the tile's clock
 pin. The room that each bound leaves the chip's own path to the port,
-flat and through the models, at SS / TT / FF (run 12):
+flat and through the models, at SS / TT / FF (runs/14):
 
 .. list-table::
    :header-rows: 1
@@ -542,23 +565,23 @@ flat and through the models, at SS / TT / FF (run 12):
      - Models, SS / TT / FF (ps)
    * - ``core_rst_n``
      - ``clk_core``
-     - 627.65 / 779.41 / 849.05
-     - 626.76 / 778.82 / 848.58
+     - 727.07 / 848.19 / 898.57
+     - 726.55 / 847.87 / 898.32
    * - ``core_rst_n``
      - ``clk_reg``
-     - 1,007.15 / 1,042.90 / 1,058.25
-     - 1,006.96 / 1,042.69 / 1,058.01
+     - 922.96 / 982.68 / 1,012.86
+     - 922.79 / 982.47 / 1,012.64
    * - ``scan_in[0]`` to ``[6]``
      - ``clk_core``
-     - 915.20 / 982.35 / 1,013.40 at the least (``scan_in[1]``)
-     - 914.98 / 982.12 / 1,012.72 at the least
+     - 894.65 / 969.52 / 1,004.02 at the least (``scan_in[0]``)
+     - 894.44 / 969.29 / 1,003.78 at the least
    * - ``scan_in[7]``
      - ``clk_reg``
-     - 1,026.41 / 1,053.63 / 1,067.75
-     - 1,026.20 / 1,053.40 / 1,067.52
+     - 1,024.70 / 1,051.95 / 1,065.82
+     - 1,024.49 / 1,051.72 / 1,065.58
 
 Each bound is 1,111 ps. The models' room is the smaller at every port and
-corner, by 0.18 to 1.78 ps.
+corner, by 0.17 to 3.42 ps.
 
 Three things remain for the chip to constrain itself:
 
@@ -573,9 +596,10 @@ Three things remain for the chip to constrain itself:
   period. A chip that takes ``clk_core`` and ``clk_reg`` as asynchronous
   does not time these arcs, and must bound its own path from the
   ``clk_core`` register that drives ``core_rst_n`` with
-  ``set_max_delay -ignore_clock_latency`` of the room above (1,007.2 ps at
-  SS, 1,042.9 ps at TT, 1,058.3 ps at FF). The port's input delay of at
-  most 150 ps (section 3.3) already meets it.
+  ``set_max_delay -ignore_clock_latency`` of the room above (922.8 ps at
+  SS, 982.5 ps at TT, 1,012.6 ps at FF; release 1.1 left 1,007.2, 1,042.9
+  and 1,058.3 ps). The port's input delay of at most 150 ps (section 3.3)
+  already meets it.
 * The arcs carry the derates, so the tile's instances take a cell derate
   of 1.0 (section 8.2), and the chip's clock uncertainties are added to
   them as the block's are.
@@ -604,8 +628,8 @@ in the same way.
 9 Results
 =========
 
-The sign-off figures of the block are below (runs/11). Slack is the worst
-over both modes unless a mode is named.
+The sign-off figures of release 1.2 are below (runs/14). Slack is the
+worst over both modes unless a mode is named.
 
 .. list-table::
    :header-rows: 1
@@ -616,23 +640,24 @@ over both modes unless a mode is named.
      - TT
      - FF
    * - Setup slack, ``func``
-     - +82.2 ps
-     - +223.0 ps
-     - +255.6 ps
+     - +80.9 ps
+     - +245.0 ps
+     - +270.7 ps
    * - Setup slack, ``shift``
-     - +564.9 ps
-     - +687.5 ps
-     - +740.3 ps
+     - +470.9 ps
+     - +619.7 ps
+     - +688.0 ps
    * - Hold slack
-     - +23.5 ps
-     - +14.2 ps
-     - +7.4 ps
+     - +20.7 ps
+     - +12.2 ps
+     - +6.5 ps
 
 The block's own timing check of the grade on the extracted layout gave
-+74.6 ps of setup slack at SS and +8.3 ps of hold slack at FF, with a worst
-clock transition of 51.6 ps and a worst data transition of 84.9 ps at SS
-(runs/11). The power on the bench's sustained workload is 89.3 mW, of which
-59.1 mW is in the SRAMs, an estimate (section 7). The throughput is 0.9999
++72.0 ps of setup slack at SS and +6.6 ps of hold slack at FF, with a worst
+clock transition of 52.2 ps and a worst data transition of 84.9 ps at SS
+(runs/14). The power on the bench's sustained workload is 85.8 mW, of which
+59.1 mW is in the SRAMs, an estimate (section 7); release 1.1 drew
+89.3 mW. The throughput is 0.9999
 of the rule, and a tile's last beat leaves 84 cycles after its last record
 is accepted, against a limit of 96.
 
@@ -685,10 +710,19 @@ The block has the known misses and open items below.
 
    * - Item
      - Reason
-   * - About 7,300 inverters stand behind the flops' QN outputs
+   * - Release 1.2 misses two of its own goals
+     - It holds 80,845 placed standard cells against the goal of 78,350,
+       and 12,340.4 um2 of cells against 12,200 (runs/14). Neither is a limit
+       of the specification, and the chip sees neither.
+   * - The floorplan utilization is 51.3%
+     - The outline stays the one that the frozen RTL filled to 52.9% of
+       the specification's starting 53%, and release 1.2's smaller netlist
+       fills less of it (runs/14).
+   * - About 5,000 inverters stand behind the flops' QN outputs
      - The kit's scan flop has only a QN output, and the proofs pair
-       registers by value, so synthesis keeps each register's value
-       (design review, R25).
+       registers by value. Registers that copy one another alternate in
+       polarity in the RTL, and the inverters that remain feed logic
+       (design review, R25 and R34).
    * - SRAM figures are estimates
      - The kit's SRAMs have typical-only, abstract views, so their power,
        the IR drop and every path through them rest on assumed figures
@@ -697,24 +731,24 @@ The block has the known misses and open items below.
      - A stuck framebuffer read enable and a stuck lane clock-gate enable
        change the power alone, and no port shows them. A counter-read state
        bit differs only when ``reg_req`` falls before ``reg_ack``, which the
-       interface forbids (runs/11, design review R28 and R29).
-   * - 2,080 of the 38,075 compare points between the final netlist and
+       interface forbids (runs/14, design review R28, R29 and R39).
+   * - 2,081 of the 38,075 compare points between the final netlist and
        the RTL rest on random cycles
      - The equivalence check settled them by 20,000 random cycles, not by
-       a proof (runs/11).
+       a proof (runs/14).
    * - The crossing check took the two crossings of kind ``other`` from
        ``core_rst_n`` as listed
-     - It did not verify them, and it searched ``func`` alone (runs/11).
+     - It did not verify them, and it searched ``func`` alone (runs/14).
    * - Behaviour after a core reset is shown only in part
      - The testbench cannot see which framebuffer half the first tile after
        a core reset uses, and shows it only through the image. Software
        cannot tell how many records a core reset discarded, because they
        count only in RECORDS_ACCEPTED.
-   * - The Liberty models differ from flat timing by up to 2.74 ps
-     - Hold of ``scan_in[3]`` reads up to 2.61 ps optimistic at SS and the
-       late clock to output of ``east_data[110]`` 2.74 ps, within the 3 ps
-       of the model comparison and not traced further (section 8.1,
-       runs/12).
+   * - The Liberty models differ from flat timing by up to 2.72 ps
+     - The late clock to output of ``reg_rdata[22]`` reads 2.72 ps
+       optimistic at SS and the hold of ``scan_in[5]``, with its guard,
+       2.53 ps, within the 3 ps of the model comparison (section 8.1,
+       runs/14).
    * - The bounds on ``core_rst_n`` and ``scan_in`` hold from the tile's
        clock pin
      - They are carried for a launching register clocked no earlier than

@@ -133,5 +133,23 @@ cells mean that the stage did not produce the figure.
      - 0
      - 12,837
 
-The layout picture ``layout.png`` shows the routed layout of runs 09 to
-12.
+   * - 13 power and cells of release 1.1 by cause
+     - ``5550277``
+     - diagnosis of run 12's layout
+     - +82.2
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 12,837
+   * - 14 release 1.2, area and power recovery
+     - ``39dfcb2``
+     - sign-off, OPEN (goals)
+     - +80.9
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 12,340
+
+The layout picture ``layout.png`` shows the routed layout of run 14.

@@ -15,40 +15,45 @@ trunks on M6 and M7).
 
 ![Routed layout, 246 x 123 um](runs/layout.png)
 
-The picture shows the routed layout of runs 09 to 12: the list buffers in
-the west third, the framebuffers of lanes 0 to 3 along the north edge and
-of lanes 4 to 7 along the south edge.
+The picture shows the routed layout of release 1.2 (run 14): the list
+buffers in the west third, the framebuffers of lanes 0 to 3 along the
+north edge and of lanes 4 to 7 along the south edge.
 
 ## Targets and results
 
-The figures come from run 11: a clean clone of commit `17d3988` rebuilt
-the layout of runs 09 and 10 and its release, and the whole sign-off with
-the release bars ran at `65e3a25`, which adds only the recorded figures,
-unless the row names another run. Slow corner is SS, 0.63 V,
-100 C with 5% OCV and the aging derate; fast corner is FF with the
-clock-path aging derate.
+The figures come from run 14: a clean clone of commit `39dfcb2` rebuilt
+the layout and release 1.2 from the sources and ran the whole sign-off,
+unless the row names another run. Slow corner is SS, 0.63 V, 100 C with
+5% OCV and the aging derate; fast corner is FF with the clock-path aging
+derate. The last five rows are release 1.2's own goals, bounded against
+release 1.1 (run 12).
 
-| Target | Specification | Result | Run |
+| Target | Specification or goal | Result | Run |
 |---|---|---|---|
-| clk_core | 900 MHz (1.111 ns) | met in both modes at SS, TT and FF | runs/11 |
-| Setup slack, func, SS / TT / FF | >= 0 | +82.2 / +223.0 / +255.6 ps | runs/11 |
-| Setup slack, shift, SS / TT / FF | >= 0 | +564.9 / +687.5 / +740.3 ps | runs/11 |
-| Hold slack, both modes, SS / TT / FF | >= 0 | +23.5 / +14.2 / +7.4 ps | runs/11 |
-| Grade derates on the extracted layout | setup and hold met with them | setup +74.6 ps at SS, hold +8.3 ps at FF, derates no weaker than the grade's | own check, runs/11 |
-| Throughput, rule/measured cycles | >= 0.98 | 0.9999 (24,073 / 24,075) | bench workload, runs/11 |
-| Latency, last record west to last beat east, worst tile | <= 96 cycles | 84 cycles | bench latency, runs/11 |
-| Max transition, data / clock at SS | 90 ps / 60 ps | 84.9 ps / 51.6 ps (38.7 ps at TT in sign-off) | own check, runs/11 |
-| Clock trunks above the leaves | M6 and M7 only | 100% (clk_core 3,403 um M6, 3,181 um M7) | clock-route report, runs/11 |
-| Signal layers | M1 to M7 | M2 to M7 used, nothing on M8 and M9 | runs/11 |
-| Static IR drop per rail | <= 3% | 1.37% (8.6 mV), estimate | runs/11 |
-| Power on the workload | | 89.3 mW, estimate | runs/11 |
-| SLVT share | <= 28% of cells | 2.1% | own check, runs/11 |
-| Outline | 2:1, west to east; die area <= 30,320 um2, width / height 1.99 to 2.01 | 246.24 x 123.12 um (30,317 um2, 2.000), 52.9% at the floorplan | goals, runs/11 |
-| Cells | planned 75,000 synthesized and 100,000 placed; ceiling 100,000 synthesized | 74,798 synthesized, 87,062 placed and routed | runs/09, runs/11 |
-| Router DRC, overflow | 0, 0 | 0, 0 | runs/11 |
-| DRC and LVS | kit deck, no class beyond a stock block's | 0 judged markers, LVS clean | runs/11 |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | runs/11 |
-| Coverage, lines and branches | 90% | 100% and 100% with three reasoned exclusions | runs/11 |
+| clk_core | 900 MHz (1.111 ns) | met in both modes at SS, TT and FF | runs/14 |
+| Setup slack, func, SS / TT / FF | >= 0 | +80.9 / +245.0 / +270.7 ps | runs/14 |
+| Setup slack, shift, SS / TT / FF | >= 0 | +470.9 / +619.7 / +688.0 ps | runs/14 |
+| Hold slack, both modes, SS / TT / FF | >= 0 | +20.7 / +12.2 / +6.5 ps | runs/14 |
+| Grade derates on the extracted layout | setup and hold met with them | setup +72.0 ps at SS, hold +6.6 ps at FF, derates no weaker than the grade's | own check, runs/14 |
+| Throughput, rule/measured cycles | >= 0.98 | 0.9999 (24,073 / 24,075) | bench workload, runs/14 |
+| Latency, last record west to last beat east, worst tile | <= 96 cycles | 84 cycles | bench latency, runs/14 |
+| Max transition, data / clock at SS | 90 ps / 60 ps | 84.9 ps / 52.2 ps (26.3 ps at TT in sign-off) | own check, runs/14 |
+| Clock trunks above the leaves | M6 and M7 only | 100% (clk_core 4,639 um M6, 4,536 um M7) | clock-route report, runs/14 |
+| Signal layers | M1 to M7 | M2 to M7 used, nothing on M8 and M9 | runs/14 |
+| Static IR drop per rail | <= 3% | 1.37% (8.6 mV), estimate | runs/14 |
+| SLVT share | <= 28% of cells | 7.2% | own check, runs/14 |
+| Outline | 2:1, west to east; die area <= 30,320 um2, width / height 1.99 to 2.01 | 246.24 x 123.12 um (30,317 um2, 2.000) | goals, runs/14 |
+| Starting utilization | 53% | 52.9% when the outline was set (runs/11); the same outline holds release 1.2's smaller netlist at 51.3%, open | runs/11, runs/14 |
+| Cells | planned 75,000 synthesized and 100,000 placed; ceiling 100,000 synthesized | 68,441 synthesized, 80,845 placed and routed | runs/14 |
+| Router DRC, overflow | 0, 0 | 0, 0 | runs/14 |
+| DRC and LVS | kit deck, no class beyond a stock block's | 0 judged markers, LVS clean | runs/14 |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | runs/14 |
+| Coverage, lines and branches | 90% | 100% and 100% with three reasoned exclusions | runs/14 |
+| Power on the workload | <= 86.3 mW (release 1.1: 89.28) | 85.76 mW, estimate | goals, runs/14 |
+| Placed standard cells | <= 78,350 (release 1.1: 87,062) | 80,845, open | `make cell-count`, runs/14 |
+| Cell area | <= 12,200 um2 (release 1.1: 12,836.7) | 12,340.4 um2, open | goals, runs/14 |
+| Setup slack, func, SS | >= +40 ps (release 1.1: +82.2) | +80.9 ps | goals, runs/14 |
+| Hold slack | >= +5 ps (release 1.1: +7.4) | +6.5 ps | goals, runs/14 |
 
 Figures that rest on the SRAM views (typical-only Liberty with a 10% and
 aging derate, abstract LEF, 1.2 mW and 3 mW power per macro) are
@@ -58,9 +63,9 @@ estimates.
 
 The RTL froze at commit `b1973d2`, and a second reading of the plan
 changed it in `7a1659b`, `6b9122e` and `761aaa4` (design review, R15 to
-R19). The layout work since then, R20 to R25 in `doc/design_review.rst`,
-cut the placed cells from 102,463 to 87,062 at their causes and the hold
-cells from 8,544 to 3,034 (runs/09).
+R19). Release 1.2 changed it again to recover area and power (R33 to
+R39). The layout work cut the placed cells from 102,463 to 87,062 for
+release 1.0 (runs/09), and release 1.2 to 80,845 (runs/14).
 
 Closed:
 
@@ -69,48 +74,55 @@ Closed:
   and the worst-tile latency 84 cycles.
 - Synthesis, floorplan, scan, power grid, placement, clock trees, routing,
   the ECO stage, GDS and the hand-off release, each a make target.
-- Sign-off: the block is signed off. `make signoff SIGNOFF_ARGS=--release`
-  on a clean clone gives SIGNOFF PASS with the release bars, and the own
-  checks, the grade timing check, `check-handoff-sdc` and `check-pins`
-  pass, and `compare-model` runs to its end (run 11). Its figures are in
-  `runs/signoff.csv`.
+- Releases 1.0 and 1.1 are signed off: `make signoff SIGNOFF_ARGS=--release`
+  on a clean clone gave SIGNOFF PASS with the release bars (runs 11 and
+  12).
+- Release 1.2 meets every limit of the specification and its power, setup
+  and hold goals. The whole sign-off on a clean clone gave SIGNOFF OPEN,
+  with 29 checks passed and only the cell-area goal open. The own checks,
+  the grade timing check, `check-handoff-sdc`, `check-pins` and
+  `compare-model` passed, and `make cell-count` failed on the open cell
+  goal (run 14). Its figures are in `runs/signoff.csv`.
 - The own checks on the routed netlist: scan shift through all eight
   chains, four-state reset, SLVT share, the clock-route report (every trunk
   wire on M6 and M7), and the grade timing check on the extracted layout
   (aging derates at SS and FF, 60 ps on every clock pin and 90 ps on every
   other pin at SS). Each is also planted as a fault in sign-off.
-- Release 1.0 and release 1.1, below. Release 1.1 carries a late and an
-  early Liberty model a corner, which agree with flat timing of the same
-  ports within 3 ps and carry the bounds on `core_rst_n` and `scan_in`
-  (run 12).
 
 Open:
 
+- Release 1.2 is not signed off. Two of its own goals are missed and
+  listed in `signoff/pending`: 80,845 placed standard cells against
+  78,350, and a cell area of 12,340.4 um2 against 12,200 (runs/14, section
+  5). `make cell-count` fails on the first, so `make signoff` exits
+  with an error. The floorplan utilization of 51.3% against the starting
+  53% is listed there too, because the outline stays the one that the
+  frozen RTL filled to 52.9%, and the layout check prints it as OPEN.
 - Three mutants survive. Two change only power (an idle framebuffer read
   enable and a lane clock gate enable), and one only an input that the
-  interface forbids (design review, R28 and R29). 2,080 of the 38,075
+  interface forbids (design review, R28 and R29). 2,081 of the 38,075
   compare points between the final netlist and the RTL rest on random
-  cycles rather than a proof (runs/11).
-- About 7,300 inverters stand behind the flops' QN outputs, because the
-  kit's scan flop has only QN and the proofs pair registers by value
-  (design review, R25).
+  cycles rather than a proof (runs/14).
+- About 5,000 inverters stand behind the flops' QN outputs where they feed
+  logic, because the kit's scan flop has only QN and the proofs pair
+  registers by value (design review, R25 and R34).
 - The SRAMs have typical-only, abstract views: power, IR drop and every path
   through them are estimates.
 - The points that the tests leave open are listed at the end of
   `doc/design_review.rst`: which framebuffer half a tile uses, how many
-  records a core reset discarded, and the checks of `east_first` that never
-  failed alone.
+  records a core reset discarded, the checks of `east_first` that never
+  failed alone, and the data register gates' enables, whose power-only
+  mutants the bench cannot see.
 - The grade timing check extracts with the flow's own extractor, so only
   its derates, limits and pin selection are independent of the flow.
-- The Liberty models of release 1.1: hold of `scan_in[3]` reads up to
-  2.61 ps optimistic at SS and the late clock to output of
-  `east_data[110]` 2.74 ps, within the comparison's 3 ps and not traced
-  further. The bounds on `core_rst_n` and
-  `scan_in` hold from the tile's clock pin, and a chip that takes the two
-  clocks as asynchronous must bound its path to `core_rst_n` itself
-  (`doc/integration.rst`, section 8.1). Release 1.0's models carry one,
-  late clock-to-output arc an output, so with them hold on the tile's
-  outputs must be timed flat.
+- The Liberty models of release 1.2: the late clock to output of
+  `reg_rdata[22]` reads 2.72 ps optimistic at SS and the hold of
+  `scan_in[5]` 2.53 ps, within the comparison's 3 ps. The bounds on
+  `core_rst_n` and `scan_in` hold from the tile's clock pin, and a chip
+  that takes the two clocks as asynchronous must bound its path to
+  `core_rst_n` itself (`doc/integration.rst`, section 8.1). Release 1.0's
+  models carry one, late clock-to-output arc an output, so with them hold
+  on the tile's outputs must be timed flat.
 
 ## Release 1.0
 
@@ -210,6 +222,60 @@ pin, and a chip that takes `clk_core` and `clk_reg` as asynchronous must
 bound its own path to `core_rst_n` (`doc/integration.rst`, section 8.1).
 Everything else that is open is listed under Status.
 
+## Release 1.2
+
+Release 1.2 is the commit that adds run 14's record
+(`runs/14_release_1_2.rst`); run 14 built it from a clean clone of
+`39dfcb2`. It recovers area and power on the outline, pins and
+constraints of release 1.1, from the causes that run 13 found in release
+1.1's layout:
+
+- RTL: 36 clock gates behind `clock_gate` clock wide data registers only
+  at the edges that load them (the east FIFO's entries and output
+  register, the list buffer's write data and queue entries, the west hold
+  register, and each lane's drain, convert and pixel stages), in place of
+  their enable multiplexers. The lanes' copy chains alternate in polarity
+  under `*_n` names, so no inverter sits between copies behind the scan
+  flops' QN outputs (specification, sections 7 and 9; design review, R33
+  to R39).
+- Synthesis aims at area and keeps the best of four builds.
+- Layout: a scan enable tree of its own, one tie cell for each run of
+  eight constant SRAM pins, setup repairs of failing paths alone at
+  placement, delay cells in the tree stage's hold repair, and a clock
+  skew of 15 ps. The pins are placed from release 1.1's pin map.
+- The Liberty models' hold arcs of the ports under a `set_max_delay`
+  bound take a guard of 1.5 ps.
+
+Release 1.1 (run 12) against release 1.2 (run 14):
+
+| Figure | Release 1.1 | Release 1.2 |
+|---|---|---|
+| Placed standard cells | 87,062 | 80,845 |
+| of which hold cells | 3,034 | 3,231 |
+| of which synthesis's buffers and inverters | 19,149 | 15,136 |
+| Cell area | 12,836.7 um2 | 12,340.4 um2 |
+| Power on the workload, estimate | 89.28 mW | 85.76 mW |
+| Standard cells and clock tree, of that | 30.2 mW | 26.6 mW |
+| Setup slack, func, SS | +82.2 ps | +80.9 ps |
+| Hold slack, FF | +7.4 ps | +6.5 ps |
+| Wire length | 404,486 um | 395,481 um |
+| SLVT share | 2.1% | 7.2% |
+| Clock gates | 9 | 45 |
+
+For the chip, the outline, the LEF, the pin map, the power pins, the
+interface, the cycle behaviour and every delay, limit and exception of
+the SDCs are those of release 1.1. The GDS, the netlists, the SPEF, the
+Liberty models and the clock-route report are new, and each SDC names
+registers of the new layout as its budgets' references
+(`doc/integration.rst`, section 8). `release/1.2/` keeps the text views
+and manifest, and sign-off's `[[rebuilt]]` compares them with the views
+just built.
+
+Still open in release 1.2: the placed-cell and cell-area goals, the
+floorplan utilization under the kept outline, and the rest of the list
+under Status. Releases 1.0 and 1.1 stay buildable from their own commits,
+`302be50` and `52f36b7`, as described for release 1.0.
+
 ## Test command
 
 ```
@@ -232,8 +298,10 @@ timing check on the extracted layout and the release's checks
 command takes the two in separate runs. The sign-off runs on four cores
 whatever `THREADS` is).
 `make -j6 release` builds the hand-off views side by side beforehand;
-`make clock-report` writes the clock-route report, and
-`scripts/cell_classes.py` counts the cells of each stage's DEF by purpose.
+`make clock-report` writes the clock-route report,
+`scripts/cell_classes.py` counts the cells of each stage's DEF by purpose
+(`make cell-count` holds the final DEF to the goal of 78,350), and
+`scripts/power_groups.py` splits sign-off's workload power by cell group.
 
 ## Tools
 
