@@ -287,8 +287,9 @@ mutant checks, synthesis and the layout flow through detailed placement,
 the equivalence proof of the placed netlist against the RTL, the early
 sign-off on the placed DEF, the placed-design check (`scripts/check_layout.py`)
 and the project's own checks (scan shift, four-state reset, SLVT share).
-It took 11 minutes on 4 threads on a clean clone of `3fd6c97` with an
-empty `HOME`.
+It took 13.5 minutes on 4 threads on a clean clone of `aeb3202` with an
+empty `HOME`. The layout check prints the floorplan utilization as OPEN,
+since `signoff/pending` lists it.
 
 Other targets: `make signoff` rebuilds the level from the sources to GDS
 and the release, and runs the whole sign-off, the own checks, the grade
