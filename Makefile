@@ -69,6 +69,9 @@ include flow/flow.mk
 # Own checks: scan shift, four-state reset, SLVT share
 include scripts/checks.mk
 
+# Release 1.3, the ECO on the routed layout
+include eco/eco.mk
+
 .PHONY: flow
 flow: place
 
