@@ -1258,3 +1258,139 @@ pixel evaluations a cycle, so they are not used. The ceiling of 100,000
 synthesized cells stands. The first synthesis at eight lanes gave 75,005
 cells against the estimate (runs/01). At the smaller outline the list
 buffers (84 um) leave 5 um of the core's height beside them.
+
+14 Release 1.3: realignment discard counter
+===========================================
+
+14.1 Function
+-------------
+
+Release 1.3 adds the counter ``REALIGN_DISCARDED`` at 0x28 (interface,
+sections 5 and 6.2). It counts each record that is transferred west and
+discarded while the block realigns after a core reset (interface, section
+3.3). Such records are still counted in ``RECORDS_ACCEPTED``, and
+``RECORDS_DISCARDED`` keeps counting the records of saturated tiles. The
+counter is reset by ``core_rst_n`` and read through the counter snapshot
+of section 8.2, like the other counters. The ID's revision field becomes
+0x02. Ports, constraints, cycle behaviour, throughput and latency do not
+change.
+
+Release 1.2's RTL, testbench and model stay as they are, so that the
+release 1.2 layout still builds from them. The change is kept as patches
+in ``eco/`` that make applies to copies under ``build/eco/src``.
+
+14.2 RTL change
+---------------
+
+The change touches three units and the top's wiring, as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Change
+   * - ``west_if``
+     - New register ``realign_discard_q``, set in the cycle after a
+       transfer (``west_valid`` and ``ready_q``) while ``in_step_q`` is low
+       and ``tile_start`` is low. It is timed exactly like ``accepted_q``,
+       so a discarded record reaches both counters at the same edge.
+   * - ``perf_counters``
+     - New event register ``realign_discarded_event_q`` and the 32-bit
+       counter ``realign_discarded_q``. The snapshot's select takes code 6
+       for it, so the next-state logic of ``cnt_data_q`` changes.
+   * - ``reg_block``
+     - The counter range ends at 0x28 instead of 0x24, which changes the
+       next-state logic of ``state_q``, ``ack_q``, ``cnt_req_q``,
+       ``cnt_select_q`` and ``rdata_q``. ``ID_VALUE`` takes revision 0x02.
+   * - ``rast_tile``
+     - One net, ``realign_discarded``, from ``west_if`` to
+       ``perf_counters``.
+
+No other unit's RTL changes, and none of the three drives a changed
+combinational path out of its unit: their outputs to other units and to
+the ports come from registers. Only registers of these units can
+therefore have a new next-state function.
+
+14.3 ECO on the routed layout
+-----------------------------
+
+The layout of release 1.2 carries no spare cells, so the change is an
+all-layer ECO on its routed database. The ECO netlist is formed as
+follows.
+
+1. The patched RTL is synthesized with the script and constraints of
+   release 1.2. This netlist is ``files.synth`` of the ECO's sign-off.
+2. The input pins of the three units' registers are compared between
+   the two syntheses, with registers paired by their RTL names. A pin
+   whose cone is the same in structure, or is proved equal by ABC's
+   combinational equivalence check with the registers and ports as free
+   inputs, keeps its logic. New registers and the other pins take their
+   cones from the new synthesis.
+3. A cone is copied down to the first net whose function the routed
+   layout already has, found by structure or by value under random
+   patterns, and is connected there. Buffers are left out, since
+   repair adds what the wires need.
+4. Logic that only the replaced cones read is removed.
+
+Synthesis places its registers and logic differently each run, so cones
+of unchanged registers are never copied. The plan of the first run gave
+34 new flops, about 270 logic cells, 41 rewired register pins (32 of
+``cnt_data_q`` and 9 of ``reg_block``) and about 300 new nets, reading
+about 250 nets of the layout.
+
+14.4 Placement, clock and scan
+------------------------------
+
+Fill is taken out, and every start cell is locked. Each new cell starts
+at the mean position of the cells it connects to and is legalized into
+free sites, so the new counter lies beside ``perf_counters``' other
+counters, the event register beside ``west_if`` and the decode beside
+``reg_block``. No start cell moves. Fill goes back into the gaps that
+remain.
+
+The new flops are ``SDFH*`` scan flops, like every other. Each hangs on
+the nearest ``clk_core`` leaf net that has at most 22 sinks, so the tree
+gains no buffer and its trunks stay on M6 and M7. The flops join chains 0
+to 6, the ``clk_core`` chains, the shortest chain first. Each goes between
+the two neighbours of its chain whose link passes nearest, and takes its
+``scan_en`` branch from the following flop. Chains 0 to 6 grow from
+1,707 and 1,708 flops to 1,712 and 1,713, so they keep their spread of one
+flop, and chain 7 keeps its 157.
+
+14.5 Repair and routing
+-----------------------
+
+Start cells keep their size and place, and nets that the change did not
+touch are held. Repair then works on the new and touched nets alone: slew
+and load, setup, and hold at the fast corner in both modes. The touched
+nets lose their wires and are routed again, globally and in detail.
+
+The estimate of rerouted nets, made before the first ECO run, is about
+1,000: about 300 new nets, about 250 layout nets that gain a load or
+lose one, about 80 clock leaves, scan links and enables, and about 350
+neighbouring nets that the detailed router moves around the new pins.
+The ECO's goal holds ``nets_rerouted`` to twice that, 2,000.
+
+14.6 Goals
+----------
+
+The ECO's own goals are below. Every limit of the specification holds
+as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Bound
+   * - ``cells_added``
+     - At most 600
+   * - ``nets_rerouted``
+     - At most 2,000
+   * - ``setup_slack_ns`` (func, SS, with the derates)
+     - At least +0.040
+   * - ``hold_slack_ns``
+     - At least +0.005
+   * - ``power_mw`` on the workload
+     - At most 86.3
