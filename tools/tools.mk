@@ -10,7 +10,8 @@ SYNTH_THREADS ?= $(THREADS)
 # =============================================================================
 SYNTH         = gatesyn
 SYNTH_SCRIPT  = tools/synth.tcl
-SYNTH_RUN     = THREADS=$(SYNTH_THREADS) $(SYNTH) $(SYNTH_SCRIPT)
+SYNTH_ENV     = THREADS=$(SYNTH_THREADS)
+SYNTH_RUN     = $(SYNTH_ENV) $(SYNTH) $(SYNTH_SCRIPT)
 SYNTH_VERSION = $(shell $(SYNTH) --version 2>/dev/null | head -n 1)
 
 # =============================================================================
