@@ -253,8 +253,8 @@ the middle of a tile that the sender goes on sending. From the end of a
 core reset, the block therefore takes every record transferred at the port
 and discards it until a record arrives with ``tile_start`` set. That
 record begins the first tile after the reset. Discarded records are
-transferred at the usual rate and counted in ``RECORDS_ACCEPTED``, and
-have no other effect. Outside this state the block does not read
+transferred at the usual rate and counted in ``RECORDS_ACCEPTED``, and,
+from release 1.3, in ``REALIGN_DISCARDED``. They have no other effect. Outside this state the block does not read
 ``tile_start``.
 
 4 East interface
@@ -384,9 +384,9 @@ address with ``reg_addr[1:0]`` other than 0 is unmapped.
    * - 0x00
      - ID
      - RO
-     - 0x5241_0108
-     - [31:24] 0x52, [23:16] 0x41, [15:8] revision 0x01, [7:0]
-       ``LANES``
+     - 0x5241_0208
+     - [31:24] 0x52, [23:16] 0x41, [15:8] revision 0x02 (0x01 in
+       release 1.2), [7:0] ``LANES``
    * - 0x04
      - BACKGROUND
      - RW
@@ -428,10 +428,17 @@ address with ``reg_addr[1:0]`` other than 0 is unmapped.
      - RO
      - 0
      - Counter
+   * - 0x28
+     - REALIGN_DISCARDED
+     - RO
+     - 0
+     - Counter, from release 1.3 (unmapped in release 1.2)
 
 The ID's reset value is shown for ``LANES = 8``. BACKGROUND and
 SAT_THRESHOLD are reset by ``reg_rst_n``, and the counters by
-``core_rst_n``. Addresses 0x0C and 0x28 to 0xFC are unmapped.
+``core_rst_n``. Addresses 0x0C and 0x2C to 0xFC are unmapped. Release 1.2
+differs from this map only in the ID's revision (0x01) and in 0x28, which
+it leaves unmapped.
 
 6.2 Counters
 ------------
@@ -459,6 +466,10 @@ The counters are 32 bits wide and wrap. They count the events below on
    * - EAST_STALL_CYCLES
      - One for each ``clk_core`` cycle with ``east_valid`` high and
        ``east_ready`` low
+   * - REALIGN_DISCARDED
+     - One for each record transferred west and discarded while the block
+       realigns after a core reset (section 3.3). Such records also count
+       in RECORDS_ACCEPTED.
 
 An event reaches its counter a few ``clk_core`` cycles after it happens. A
 counter read returns the count at the ``clk_core`` edge that takes its
@@ -483,7 +494,8 @@ section 5.2.
    * - Access
      - Outcome
    * - Read ID
-     - Returns 0x5241_01xx with ``LANES`` in the low byte
+     - Returns 0x5241_02xx with ``LANES`` in the low byte (0x5241_01xx in
+       release 1.2)
    * - Write ID
      - Ignored and acknowledged
    * - Read BACKGROUND or SAT_THRESHOLD

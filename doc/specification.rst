@@ -801,8 +801,8 @@ uses half 0, although which half a tile uses is not visible at the ports.
 The sort unit and the compositor are not reset with the
 core, so the core realigns with both. At the west port it discards every
 record after the reset until one with ``tile_start`` set, which starts
-the first tile. The discarded records count as accepted and do nothing
-else. At the east port, ``east_first`` is a register that is high, from
+the first tile. The discarded records count as accepted and, from
+release 1.3, in ``REALIGN_DISCARDED`` (section 14), and do nothing else. At the east port, ``east_first`` is a register that is high, from
 the first edge of a core reset on, exactly when the beats transferred
 since the end of the last core reset fill whole tiles, so the first beat after a reset that cut a tile short is
 marked as the start of a tile. The core accepts no record until it has received a
@@ -1266,14 +1266,15 @@ buffers (84 um) leave 5 um of the core's height beside them.
 -------------
 
 Release 1.3 adds the counter ``REALIGN_DISCARDED`` at 0x28 (interface,
-sections 5 and 6.2). It counts each record that is transferred west and
+sections 6.1 and 6.2). It counts each record that is transferred west and
 discarded while the block realigns after a core reset (interface, section
 3.3). Such records are still counted in ``RECORDS_ACCEPTED``, and
 ``RECORDS_DISCARDED`` keeps counting the records of saturated tiles. The
 counter is reset by ``core_rst_n`` and read through the counter snapshot
 of section 8.2, like the other counters. The ID's revision field becomes
-0x02. Ports, constraints, cycle behaviour, throughput and latency do not
-change.
+0x02. A read of 0x28 takes a counter read's time, where release 1.2
+answered it at once with 0 as an unmapped address. Ports, constraints,
+throughput, latency and the timing of every other access do not change.
 
 Release 1.2's RTL, testbench and model stay as they are, so that the
 release 1.2 layout still builds from them. The change is kept as patches
