@@ -63,7 +63,6 @@
       "+test=saturation",
       "+test=long_lists",
       "+test=arithmetic",
-      "+test=realign",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -597,11 +597,15 @@
        if (longint'(access.result) < low || longint'(access.result) > high)
          fail($sformatf("register %02h read %0d during traffic, expected %0d to %0d", address, access.result,
                         low, high));
-@@ -2670,6 +2904,7 @@
-       "saturation":       bench::run_saturation();
-       "long_lists":       bench::run_long_lists();
-       "arithmetic":       bench::run_arithmetic();
-+      "realign":          bench::run_realign();
-       "random":           bench::run_random();
-       default:            bench::fail($sformatf("unknown test %s", test_name));
-     endcase
+@@ -2663,7 +2897,10 @@
+       "workload":         bench::run_workload();
+       "latency":          bench::run_latency();
+       "core_reset":       bench::run_core_reset();
+-      "core_reset_write": bench::run_core_reset_write();
++      "core_reset_write": begin
++        bench::run_realign();
++        bench::run_core_reset_write();
++      end
+       "reg_reset":        bench::run_reg_reset();
+       "backpressure":     bench::run_backpressure();
+       "registers":        bench::run_registers();
