@@ -186,6 +186,8 @@ SIGNOFF_ARGS ?=
 # core count is set apart from the flow's.
 SIGNOFF_THREADS ?= 4
 
+# Release 1.3, the ECO on this layout, is signed off after it, with
+# ECO_SIGNOFF_ARGS
 signoff: gds clock-report release
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
@@ -195,10 +197,11 @@ signoff: gds clock-report release
 	$(MAKE) --no-print-directory check-handoff-sdc || status=1; \
 	$(MAKE) --no-print-directory check-pins || status=1; \
 	$(MAKE) --no-print-directory compare-model || status=1; \
+	$(MAKE) --no-print-directory eco-signoff SIGNOFF_ARGS="$(ECO_SIGNOFF_ARGS)" || status=1; \
 	exit $$status
 
 # =============================================================================
 # Continuous integration
 # =============================================================================
 .PHONY: ci
-ci: signoff-ci place equiv early check-layout own-checks
+ci: signoff-ci eco-signoff-ci place equiv early check-layout own-checks

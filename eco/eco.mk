@@ -109,6 +109,10 @@ ECO_RESULTS = $(ECO_DIR)/flow
 
 eco-layout: $(ECO_RESULTS)/final.odb
 
+# The views and checks of the ECO run make again with RESULTS set to the
+# ECO's folder, where the database is taken as it is
+ifneq ($(RESULTS),$(ECO_RESULTS))
+
 $(ECO_RESULTS)/final.stamp: flow/eco_change.tcl $(FLOW_COMMON) $(LAYER_HOOK) $(ECO_PLAN) $(RESULTS)/final.odb \
 		$(RESULTS)/7_cts/scan_chains.txt $(CONSTRAINTS) constraints/shift.sdc FORCE
 	$(stamp_inputs)
@@ -124,6 +128,7 @@ $(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/final.stamp
 	echo "eco: layout done in $$(( $$(date +%s) - start )) s"
 
 $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.v: $(ECO_RESULTS)/final.odb ;
+endif
 
 # ============================================================================
 # Views, release and checks of the ECO layout
@@ -152,8 +157,12 @@ eco-release-refresh:
 eco-own-checks: $(ECO_RESULTS)/final.odb
 	@$(ECO_MAKE) own-checks CHECK_NETLIST=$(ECO_RESULTS)/final.v
 
-eco-picture: $(ECO_RESULTS)/final.odb
-	@$(ECO_MAKE) picture PICTURE_DEF=$(ECO_RESULTS)/final.def
+# The placed cells, with those the ECO added in red
+eco-picture: $(ECO_DIR)/eco_layout.png
+
+$(ECO_DIR)/eco_layout.png: $(ECO_RESULTS)/final.def $(RESULTS)/final.def scripts/eco_picture.py
+	@$(KLAYOUT_PYTHON) scripts/eco_picture.py --def $(ECO_RESULTS)/final.def --start-def $(RESULTS)/final.def \
+	  --lef $(ECO_LEFS) --out $@
 
 # The pins may not change: the ECO's LEF pins and pin map equal those of
 # release 1.2, and the pin agreement holds
@@ -166,9 +175,9 @@ eco-pins:
 	$(ECO_PINS) || status=1; \
 	exit $$status
 
-# The patched design's bench, as sign-off runs it
+# The patched design's bench, coverage and mutants, as sign-off runs them
 eco-signoff-ci: $(ECO_SRC)/applied
-	signoff run $(ECO_CONFIG) --only design,bench --out build/signoff-eco-ci -j $(THREADS)
+	signoff run $(ECO_CONFIG) --only design,bench,coverage,mutants --out build/signoff-eco-ci -j $(THREADS)
 
 # The cells that the ECO removed are listed in [frozen] except, from the
 # stage's own list
