@@ -59,11 +59,14 @@ proc eco_cell {name master_name} {
   lappend ::new_insts [odb::dbInst_create $::block $master $name]
 }
 
-# Every flop gets its scan twin, as in the scan stage
+# Every flop gets its scan twin, as in the scan stage. The database holds
+# the brackets of a register's name escaped, as it read them from the
+# netlist; a name without the escapes is written to the DEF as a bus bit.
 proc eco_register {name master_name} {
   if {![regexp {^DFFHQN(x\d+)_(ASAP7_75t_\w+)$} $master_name -> drive suffix]} {
     fail "no scan twin for $name ($master_name)"
   }
+  set name [string map {[ \\[ ] \\]} $name]
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster SDFH${drive}_$suffix] $name]
   lappend ::new_insts $inst
   lappend ::new_flops $inst
@@ -432,8 +435,7 @@ foreach flop $new_flops {
   [$flop findITerm SE] connect $enable
   touch $enable
 
-  set name [string map {[ \\[ ] \\]} [$flop getName]]
-  dict set chains $shortest [linsert $order [expr {$best + 1}] $name]
+  dict set chains $shortest [linsert $order [expr {$best + 1}] [$flop getName]]
   puts [format "Scan: %s in chain %d after position %d" [$flop getName] $shortest $best]
 }
 
