@@ -533,6 +533,62 @@ and found the points below.
        of the netlist flushes every chain with ``scan_en`` high.
      - ``mutants`` in sign-off, ``make scan-shift``
 
+Release 1.3 adds ``REALIGN_DISCARDED`` (specification, section 14) as a
+functional ECO. An independent review was given the specification and the
+RTL patch only. It ran the frozen bench on the patched RTL, a bench of its
+own on the whole tile with both clocks (core resets in mid-tile with the
+sender going on, first accesses after each reset, snapshots that meet
+discards, reads of 0x28 and its neighbours) and a four-state run of
+``west_if``, and found the points below. Scan, crossings and constraints
+were only read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 30 22
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Test or run
+   * - R40
+     - The ECO's bench was the frozen one. It failed on the ID
+       (``registers``, ``reg_reset``), treated 0x28 as unmapped and never
+       read the new counter, so mutants of the new logic could survive.
+     - High
+     - ``eco/tb.patch`` and ``eco/model.patch``: the bench keeps its own
+       count of dropped records and checks 0x28 wherever it checks the
+       counters, and a new run covers power-up, a reset during a drop and
+       a drop beside a saturated tile. Twelve broken RTL copies each fail
+       a run.
+     - ``realign``, ``core_reset``, ``reg_reset``, ``registers``; sign-off
+       ``bench``, ``coverage`` and ``mutants`` of
+       ``signoff/rast_tile_eco.toml``
+   * - R41
+     - The specification said that cycle behaviour does not change, yet a
+       read of 0x28 now takes a counter read's four ``clk_reg`` cycles
+       where release 1.2 answered at once. The interface's table of
+       accesses still gave the old ID, and two references were wrong.
+     - Low
+     - Specification, sections 7 and 14.1, and interface, section 7.
+     - ``registers`` holds a read of 0x28 to the counter path and 0x2C to
+       the unmapped one
+   * - R42
+     - A read in flight when a core reset starts found a count that was
+       already 0, so that case cannot tell 0 from the value before the
+       reset.
+     - Low
+     - The bench's phase-searched read after the release (``registers``)
+       reads 0x28 while the count before the reset is nonzero. A counter
+       that keeps its value through a core reset fails it.
+     - ``registers``, ``core_reset``
+   * - R43
+     - Two new lines in the RTL patch are not aligned with their
+       neighbours.
+     - None
+     - Left as they are, since the patch is the design that was laid out.
+     - None
+
 The tests leave the points below open or only partly shown.
 
 * The bench cannot see which framebuffer half a tile uses, so the rule
@@ -540,8 +596,16 @@ The tests leave the points below open or only partly shown.
   an exact image, which catches blending and draining in different halves
   but not a consistent choice of the other half. The specification states
   that the half is not visible at the ports.
-* Software cannot tell how many records a core reset discarded. Only a new
-  counter, an RTL change, would show it.
+* Software cannot tell how many records a core reset discarded in
+  release 1.2. Release 1.3 counts them in ``REALIGN_DISCARDED``; the bench
+  does not reach its 32-bit wrap, which would take 2\ :sup:`32` dropped
+  records.
+* In the four-state simulator every run of the bench ends in BENCH PASS
+  but exits with 1: the ``adjacent_slots`` assertion of ``lane.sv`` fires
+  once a lane at the first ``clk_core`` edge, before the bench asserts
+  ``core_rst_n``, while the synchronized reset is still unknown. Release
+  1.2's RTL and bench do the same. Sign-off runs the bench in Verilator,
+  where it passes.
 * The checks of ``east_first`` on each transferred beat never failed on
   their own. In every broken design tried, the check made in every cycle
   failed first.
