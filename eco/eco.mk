@@ -142,10 +142,22 @@ ECO_MAKE    = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) VIEWS=$(ECO_VI
               RELEASE_SAVED=$(ECO_SAVED) CHECKS_DIR=$(ECO_DIR)/checks \
               SIGNOFF_REPORT=build/signoff/rast_tile_eco/report.json -o $(ECO_RESULTS)/final.odb
 
-eco-gds: $(ECO_RESULTS)/final.odb
+# make takes the ECO database as old, so the views that follow it from
+# its date alone would never be built again. They are removed instead
+# whenever the layout's content changes.
+ECO_VIEWS_STAMP = $(ECO_DIR)/views.sha256
+
+$(ECO_VIEWS_STAMP): $(ECO_RESULTS)/final.odb
+	@sha256sum $(ECO_RESULTS)/final.def $(ECO_RESULTS)/final.v > $@.next
+	@if ! cmp -s $@.next $@; then \
+	  rm -rf $(ECO_VIEWS) $(ECO_RELEASE) $(ECO_RESULTS)/final/clock_route.rpt $(ECO_RESULTS)/final.gds; \
+	  mv $@.next $@; echo "eco: the layout changed, so its views are built afresh"; \
+	else rm -f $@.next; fi
+
+eco-gds: $(ECO_VIEWS_STAMP)
 	@$(ECO_MAKE) gds
 
-eco-clock-report: $(ECO_RESULTS)/final.odb
+eco-clock-report: $(ECO_VIEWS_STAMP)
 	@$(ECO_MAKE) clock-report
 
 eco-release: eco-gds

@@ -55,7 +55,12 @@ def signoff_figures(report_path, layout_def, constraints, modes):
     expected = {"final.def": layout_def}
     expected.update({"%s.sdc" % mode: os.path.join(constraints, "%s.sdc" % mode) for mode in modes})
     for suffix, path in expected.items():
-        recorded = [value for key, value in inputs.items() if key.endswith("/" + suffix)]
+        # A configuration that freezes a start layout records two DEFs, so
+        # the path itself is looked up first
+        if path in inputs:
+            recorded = [inputs[path]]
+        else:
+            recorded = [value for key, value in inputs.items() if key.endswith("/" + suffix)]
         if len(recorded) != 1:
             raise CheckError("%s records no single input ending in %s" % (report_path, suffix))
         if recorded[0] != digest(require_file(path)):
