@@ -20,8 +20,12 @@ RTL filled to 52.9% at the floorplan and release 1.2 to 51.3%. The routed
 block of release 1.2 holds 80,845 standard cells, of which synthesis made
 68,441 (runs/14).
 
-The figures in these notes come from the layout of release 1.2 and its
-whole sign-off from a clean clone (runs/14), unless another run is named.
+Release 1.3 adds one counter by a functional ECO on release 1.2's routed
+layout (section 8); it holds 81,093 placed standard cells, and its
+sign-off from a clean clone gave SIGNOFF PASS with the release bars
+(runs/15). The figures in these notes come from the layout of release
+1.2 and its whole sign-off from a clean clone (runs/14), unless another
+run is named; section 9 gives release 1.3's.
 That run gave SIGNOFF OPEN: every check passed but the goal on cell area,
 which is the release's own and not a limit of the specification.
 Releases 1.0 and 1.1 were signed off with the release bars (runs/11 and
@@ -337,10 +341,12 @@ ends at a macro.
 ==========
 
 ``make release`` builds the hand-off views from the routed block into
-``build/release/``. The text views and ``MANIFEST.sha256``, which holds the
-SHA-256 of every file of the hand-off, are kept in the repository, in
-``release/1.2/`` for the current release and in ``release/1.1/`` and
-``release/1.0/`` for the earlier ones. The GDS, the netlists and the SPEF
+``build/release/``, and ``make eco-release`` those of release 1.3 from the
+ECO layout into ``build/eco/release/``. The text views and
+``MANIFEST.sha256``, which holds the SHA-256 of every file of the hand-off,
+are kept in the repository, in ``release/1.3/`` for the current release
+and in ``release/1.2/``, ``release/1.1/`` and ``release/1.0/`` for the
+earlier ones. The GDS, the netlists and the SPEF
 files stay out of the repository, and the manifests identify them.
 Release 1.1 differs from release 1.0 in the Liberty models alone.
 
@@ -444,6 +450,34 @@ The clock-route report of the sign-off layout gives the trunk wire below
 The trunk wire on M2 to M5 consists of short pieces within 3 um of the
 nets' own pins, which the report counts as the vias down to them. Its
 verdict is that every trunk wire lies on M6 and M7.
+
+Release 1.3 adds the counter ``REALIGN_DISCARDED`` at 0x28 and takes the
+ID's revision to 0x02 (interface, sections 3.3 and 6; specification,
+section 14). It is a functional ECO on release 1.2's routed layout: 430
+cells were added and 182 removed in free sites, no cell of release 1.2
+moved, and 976 nets were routed again (runs/15). For the chip, the
+outline, the LEF, the pin map, the power pins, the port budgets and every
+delay, limit and exception of the SDCs are those of release 1.2; the LEF
+and the pin map are equal byte for byte. The GDS, the netlists, the SPEF,
+the Liberty models and the clock-route report are new, and the SDCs name
+other registers as the references of their port budgets. Software sees
+the new register and the ID; a read of 0x28 now takes a counter read's
+time. A chip that timed release 1.2 replaces its Liberty, SDC and
+parasitic files and times again; its floorplan and routes to the pins
+stay as they are.
+
+The ECO's new gates read the core reset at the root of its tree, so the
+path from ``core_rst_n`` is longer: its room under the 1,111 ps bound at
+SS falls from 727.1 to 673.2 ps against ``clk_core`` and from 923.0 to
+810.6 ps against ``clk_reg`` (TT 827.7 and 908.5 ps, FF 891.6 and
+957.3 ps; runs/15, flat timing). A chip that bounds its own path to
+``core_rst_n``, as section 8.1 describes, takes these figures. The other
+arcs that move by more than 1 ps against release 1.2's models are the
+hold arcs of ``west_data[127]`` (+10.5 ps at SS, +5.6 ps at FF), which now
+also reaches the new discard register, the arcs of ``scan_in[3]``,
+``[4]`` and ``[6]`` (up to 7.9 ps at SS), whose chains take new flops
+near their start, the hold of ``west_valid`` (-1.8 ps at SS) and the
+clock tree arc of ``clk_core`` (+1.5 ps at SS).
 
 8.1 Reading the views
 ---------------------
@@ -628,36 +662,37 @@ in the same way.
 9 Results
 =========
 
-The sign-off figures of release 1.2 are below (runs/14). Slack is the
-worst over both modes unless a mode is named.
+The sign-off figures of release 1.3 are below (runs/15), with release
+1.2's in brackets (runs/14). Slack is the worst over both modes unless a
+mode is named.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 34 22 22 22
 
    * - Figure
      - SS
      - TT
      - FF
    * - Setup slack, ``func``
-     - +80.9 ps
-     - +245.0 ps
-     - +270.7 ps
+     - +80.7 ps (+80.9)
+     - +244.2 ps (+245.0)
+     - +270.4 ps (+270.7)
    * - Setup slack, ``shift``
-     - +470.9 ps
-     - +619.7 ps
-     - +688.0 ps
+     - +360.5 ps (+470.9)
+     - +544.6 ps (+619.7)
+     - +631.1 ps (+688.0)
    * - Hold slack
-     - +20.7 ps
-     - +12.2 ps
-     - +6.5 ps
+     - +20.7 ps (+20.7)
+     - +12.2 ps (+12.2)
+     - +6.5 ps (+6.5)
 
 The block's own timing check of the grade on the extracted layout gave
-+72.0 ps of setup slack at SS and +6.6 ps of hold slack at FF, with a worst
++71.6 ps of setup slack at SS and +6.6 ps of hold slack at FF, with a worst
 clock transition of 52.2 ps and a worst data transition of 84.9 ps at SS
-(runs/14). The power on the bench's sustained workload is 85.8 mW, of which
-59.1 mW is in the SRAMs, an estimate (section 7); release 1.1 drew
-89.3 mW. The throughput is 0.9999
+(runs/15). The power on the bench's sustained workload is 85.8 mW, of which
+59.1 mW is in the SRAMs, an estimate (section 7), as in release 1.2;
+release 1.1 drew 89.3 mW. The throughput is 0.9999
 of the rule, and a tile's last beat leaves 84 cycles after its last record
 is accepted, against a limit of 96.
 
@@ -697,7 +732,9 @@ order in which the sort unit sent it to that block. Neither the sort unit
 nor the compositor needs to be reset with a tile. After a core reset of
 one tile, the tile discards records until the next one with
 ``tile_start`` set, and the compositor restarts its beat count on the
-next beat with ``east_first`` high and drops the short tile.
+next beat with ``east_first`` high and drops the short tile. From release
+1.3, ``REALIGN_DISCARDED`` (0x28) tells software how many records the
+tile discarded so since its last core reset.
 
 12 Open items
 =============
@@ -741,14 +778,21 @@ The block has the known misses and open items below.
      - It did not verify them, and it searched ``func`` alone (runs/14).
    * - Behaviour after a core reset is shown only in part
      - The testbench cannot see which framebuffer half the first tile after
-       a core reset uses, and shows it only through the image. Software
-       cannot tell how many records a core reset discarded, because they
-       count only in RECORDS_ACCEPTED.
+       a core reset uses, and shows it only through the image. In release
+       1.2 software cannot tell how many records a core reset discarded,
+       because they count only in RECORDS_ACCEPTED; release 1.3 counts
+       them in REALIGN_DISCARDED, whose 32-bit wrap the bench does not
+       reach.
    * - The Liberty models differ from flat timing by up to 2.72 ps
      - The late clock to output of ``reg_rdata[22]`` reads 2.72 ps
        optimistic at SS and the hold of ``scan_in[5]``, with its guard,
-       2.53 ps, within the 3 ps of the model comparison (section 8.1,
-       runs/14).
+       2.53 ps in release 1.2 and 2.59 ps in release 1.3, within the 3 ps
+       of the model comparison (section 8.1, runs/14, runs/15).
+   * - Release 1.3 reads the core reset at the root of its tree
+     - The ECO's new gates load the output of the reset's test-mode
+       multiplexer, which takes about 110 ps off the room of
+       ``core_rst_n`` and off the setup slack of ``shift`` (section 8,
+       runs/15). Every bound still holds.
    * - The bounds on ``core_rst_n`` and ``scan_in`` hold from the tile's
        clock pin
      - They are carried for a launching register clocked no earlier than

@@ -1321,7 +1321,9 @@ all-layer ECO on its routed database. The ECO netlist is formed as
 follows.
 
 1. The patched RTL is synthesized with the script and constraints of
-   release 1.2. This netlist is ``files.synth`` of the ECO's sign-off.
+   release 1.2, held to the choices of operators and polarities that the
+   frozen build made, which a second build of the frozen RTL records.
+   This netlist is ``files.synth`` of the ECO's sign-off.
 2. The input pins of the three units' registers are compared between
    the two syntheses, with registers paired by their RTL names. A pin
    whose cone is the same in structure, or is proved equal by ABC's
@@ -1329,8 +1331,8 @@ follows.
    inputs, keeps its logic. New registers and the other pins take their
    cones from the new synthesis.
 3. A cone is copied down to the first net whose function the routed
-   layout already has, found by structure or by value under random
-   patterns, and is connected there. Buffers are left out, since
+   layout already has, found by structure, or by value under random
+   patterns once ABC proves it equal, and is connected there. Buffers are left out, since
    repair adds what the wires need.
 4. Logic that only the replaced cones read is removed.
 

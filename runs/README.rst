@@ -151,5 +151,16 @@ cells mean that the stage did not produce the figure.
      - 0
      - 0
      - 12,340
+   * - 15 release 1.3, the realignment discard counter by ECO
+     - ``5ac3eef``
+     - ECO sign-off with the release bars, PASS
+     - +80.7
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 12,370
 
-The layout picture ``layout.png`` shows the routed layout of run 14.
+The layout picture ``layout.png`` shows the routed layout of run 14, and
+``15_eco_layout.png`` the placed cells of run 15's ECO layout with the
+cells that the ECO added in red.

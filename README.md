@@ -8,7 +8,7 @@ eight lanes, each of which completes the exponent, looks up exp(-E), forms
 alpha and blends front to back into its own 64x64 framebuffer SRAM. Each
 finished tile leaves east as 32 beats of eight RGBA8 pixels. A register
 port on its own clock holds the background, the saturation threshold and
-six counters. The block is one flat level on ASAP7, clocked at 900 MHz
+seven counters (six before release 1.3). The block is one flat level on ASAP7, clocked at 900 MHz
 (`clk_core`) and 100 MHz (`clk_reg`), and signs off to the automotive
 ten-year grade (aging derates, 90 ps and 60 ps transition limits, clock
 trunks on M6 and M7).
@@ -17,43 +17,48 @@ trunks on M6 and M7).
 
 The picture shows the routed layout of release 1.2 (run 14): the list
 buffers in the west third, the framebuffers of lanes 0 to 3 along the
-north edge and of lanes 4 to 7 along the south edge.
+north edge and of lanes 4 to 7 along the south edge. Release 1.3 is an
+ECO on that layout; its placed cells are drawn below with the ECO's 430
+cells in red, most of them beside the counters and the register block at
+the north edge (run 15).
+
+![Placed cells of release 1.3, ECO cells in red](runs/15_eco_layout.png)
 
 ## Targets and results
 
-The figures come from run 14: a clean clone of commit `39dfcb2` rebuilt
-the layout and release 1.2 from the sources and ran the whole sign-off,
-unless the row names another run. Slow corner is SS, 0.63 V, 100 C with
-5% OCV and the aging derate; fast corner is FF with the clock-path aging
-derate. The last five rows are release 1.2's own goals, bounded against
-release 1.1 (run 12).
+The figures come from run 15: a clean clone of commit `5ac3eef` rebuilt
+release 1.2's layout from the frozen sources, applied the release 1.3
+ECO to it and signed both off, the ECO with the release bars, unless the
+row names another run. Slow corner is SS, 0.63 V, 100 C with 5% OCV and
+the aging derate; fast corner is FF with the clock-path aging derate. The
+last five rows are the ECO's own goals (specification, section 14.6).
 
 | Target | Specification or goal | Result | Run |
 |---|---|---|---|
-| clk_core | 900 MHz (1.111 ns) | met in both modes at SS, TT and FF | runs/14 |
-| Setup slack, func, SS / TT / FF | >= 0 | +80.9 / +245.0 / +270.7 ps | runs/14 |
-| Setup slack, shift, SS / TT / FF | >= 0 | +470.9 / +619.7 / +688.0 ps | runs/14 |
-| Hold slack, both modes, SS / TT / FF | >= 0 | +20.7 / +12.2 / +6.5 ps | runs/14 |
-| Grade derates on the extracted layout | setup and hold met with them | setup +72.0 ps at SS, hold +6.6 ps at FF, derates no weaker than the grade's | own check, runs/14 |
-| Throughput, rule/measured cycles | >= 0.98 | 0.9999 (24,073 / 24,075) | bench workload, runs/14 |
-| Latency, last record west to last beat east, worst tile | <= 96 cycles | 84 cycles | bench latency, runs/14 |
-| Max transition, data / clock at SS | 90 ps / 60 ps | 84.9 ps / 52.2 ps (26.3 ps at TT in sign-off) | own check, runs/14 |
-| Clock trunks above the leaves | M6 and M7 only | 100% (clk_core 4,639 um M6, 4,536 um M7) | clock-route report, runs/14 |
-| Signal layers | M1 to M7 | M2 to M7 used, nothing on M8 and M9 | runs/14 |
-| Static IR drop per rail | <= 3% | 1.37% (8.6 mV), estimate | runs/14 |
-| SLVT share | <= 28% of cells | 7.2% | own check, runs/14 |
-| Outline | 2:1, west to east; die area <= 30,320 um2, width / height 1.99 to 2.01 | 246.24 x 123.12 um (30,317 um2, 2.000) | goals, runs/14 |
+| clk_core | 900 MHz (1.111 ns) | met in both modes at SS, TT and FF | runs/15 |
+| Setup slack, func, SS / TT / FF | >= 0 | +80.7 / +244.2 / +270.4 ps | runs/15 |
+| Setup slack, shift, SS / TT / FF | >= 0 | +360.5 / +544.6 / +631.1 ps | runs/15 |
+| Hold slack, both modes, SS / TT / FF | >= 0 | +20.7 / +12.2 / +6.5 ps | runs/15 |
+| Grade derates on the extracted layout | setup and hold met with them | setup +71.6 ps at SS, hold +6.6 ps at FF, derates no weaker than the grade's | own check, runs/15 |
+| Throughput, rule/measured cycles | >= 0.98 | 0.9999 (24,073 / 24,075) | bench workload, runs/15 |
+| Latency, last record west to last beat east, worst tile | <= 96 cycles | 84 cycles | bench latency, runs/15 |
+| Max transition, data / clock at SS | 90 ps / 60 ps | 84.9 ps / 52.2 ps | own check, runs/15 |
+| Clock trunks above the leaves | M6 and M7 only | 100% (clk_core 4,639 um M6, 4,536 um M7) | clock-route report, runs/15 |
+| Signal layers | M1 to M7 | M2 to M7 used, nothing on M8 and M9 | runs/15 |
+| Static IR drop per rail | <= 3% | 1.37% (8.6 mV), estimate | runs/15 |
+| SLVT share | <= 28% of cells | 7.13% | own check, runs/15 |
+| Outline | 2:1, west to east; die area <= 30,320 um2, width / height 1.99 to 2.01 | 246.24 x 123.12 um (30,317 um2, 2.000) | goals, runs/15 |
 | Starting utilization | 53% | 52.9% when the outline was set (runs/11); the same outline holds release 1.2's smaller netlist at 51.3%, open | runs/11, runs/14 |
-| Cells | planned 75,000 synthesized and 100,000 placed; ceiling 100,000 synthesized | 68,441 synthesized, 80,845 placed and routed | runs/14 |
-| Router DRC, overflow | 0, 0 | 0, 0 | runs/14 |
-| DRC and LVS | kit deck, no class beyond a stock block's | 0 judged markers, LVS clean | runs/14 |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | runs/14 |
-| Coverage, lines and branches | 90% | 100% and 100% with three reasoned exclusions | runs/14 |
-| Power on the workload | <= 86.3 mW (release 1.1: 89.28) | 85.76 mW, estimate | goals, runs/14 |
-| Placed standard cells | <= 78,350 (release 1.1: 87,062) | 80,845, open | `make cell-count`, runs/14 |
-| Cell area | <= 12,200 um2 (release 1.1: 12,836.7) | 12,340.4 um2, open | goals, runs/14 |
-| Setup slack, func, SS | >= +40 ps (release 1.1: +82.2) | +80.9 ps | goals, runs/14 |
-| Hold slack | >= +5 ps (release 1.1: +7.4) | +6.5 ps | goals, runs/14 |
+| Cells | planned 75,000 synthesized and 100,000 placed; ceiling 100,000 synthesized | 68,829 synthesized, 81,093 placed and routed | runs/15 |
+| Router DRC, overflow | 0, 0 | 0, 0 | runs/15 |
+| DRC and LVS | kit deck, no class beyond a stock block's | 0 judged markers, LVS clean | runs/15 |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | runs/15 |
+| Coverage, lines and branches | 90% | 100% and 100% with three reasoned exclusions | runs/15 |
+| Cells added by the ECO | <= 600 | 430 (182 removed, none moved or resized) | goals, runs/15 |
+| Nets rerouted by the ECO | <= 2,000, twice the specification's estimate | 976 | goals, runs/15 |
+| Setup slack, func, SS | >= +40 ps | +80.7 ps | goals, runs/15 |
+| Hold slack | >= +5 ps | +6.5 ps | goals, runs/15 |
+| Power on the workload | <= 86.3 mW | 85.77 mW, estimate | goals, runs/15 |
 
 Figures that rest on the SRAM views (typical-only Liberty with a 10% and
 aging derate, abstract LEF, 1.2 mW and 3 mW power per macro) are
@@ -65,7 +70,9 @@ The RTL froze at commit `b1973d2`, and a second reading of the plan
 changed it in `7a1659b`, `6b9122e` and `761aaa4` (design review, R15 to
 R19). Release 1.2 changed it again to recover area and power (R33 to
 R39). The layout work cut the placed cells from 102,463 to 87,062 for
-release 1.0 (runs/09), and release 1.2 to 80,845 (runs/14).
+release 1.0 (runs/09), and release 1.2 to 80,845 (runs/14). Release 1.3
+leaves the RTL of release 1.2 in `rtl/` and changes a copy by the patches
+in `eco/` (R40 to R43).
 
 Closed:
 
@@ -77,6 +84,11 @@ Closed:
 - Releases 1.0 and 1.1 are signed off: `make signoff SIGNOFF_ARGS=--release`
   on a clean clone gave SIGNOFF PASS with the release bars (runs 11 and
   12).
+- Release 1.3 is signed off: the ECO on release 1.2's routed layout
+  passed `make signoff ECO_SIGNOFF_ARGS=--release` on a clean clone with
+  SIGNOFF PASS and the release bars, and every own and release check of
+  the ECO layout passed (run 15). Its goals on added cells, rerouted nets,
+  setup, hold and power are met.
 - Release 1.2 meets every limit of the specification and its power, setup
   and hold goals. The whole sign-off on a clean clone gave SIGNOFF OPEN,
   with 29 checks passed and only the cell-area goal open. The own checks,
@@ -95,29 +107,35 @@ Open:
   listed in `signoff/pending`: 80,845 placed standard cells against
   78,350, and a cell area of 12,340.4 um2 against 12,200 (runs/14, section
   5). `make cell-count` fails on the first, so `make signoff` exits
-  with an error. The floorplan utilization of 51.3% against the starting
+  with an error (runs 14 and 15). The floorplan utilization of 51.3% against the starting
   53% is listed there too, because the outline stays the one that the
   frozen RTL filled to 52.9%, and the layout check prints it as OPEN.
 - Three mutants survive. Two change only power (an idle framebuffer read
   enable and a lane clock gate enable), and one only an input that the
-  interface forbids (design review, R28 and R29). 2,081 of the 38,075
-  compare points between the final netlist and the RTL rest on random
-  cycles rather than a proof (runs/14).
+  interface forbids (design review, R28 and R29). 2,077 of the 38,177
+  compare points between release 1.3's netlist and its RTL rest on random
+  cycles rather than a proof (runs/15; release 1.2: 2,081 of 38,075).
 - About 5,000 inverters stand behind the flops' QN outputs where they feed
   logic, because the kit's scan flop has only QN and the proofs pair
   registers by value (design review, R25 and R34).
 - The SRAMs have typical-only, abstract views: power, IR drop and every path
   through them are estimates.
 - The points that the tests leave open are listed at the end of
-  `doc/design_review.rst`: which framebuffer half a tile uses, how many
-  records a core reset discarded, the checks of `east_first` that never
-  failed alone, and the data register gates' enables, whose power-only
-  mutants the bench cannot see.
+  `doc/design_review.rst`: which framebuffer half a tile uses, the new
+  counter's 32-bit wrap, the checks of `east_first` that never failed
+  alone, and the data register gates' enables, whose power-only mutants
+  the bench cannot see. In the four-state simulator the bench's runs end
+  in BENCH PASS but exit with 1, on an assertion of `lane.sv` that fires
+  before the bench asserts the reset; sign-off runs the bench in
+  Verilator.
+- The ECO reads the core reset at the root of its tree, which took about
+  110 ps off the room of `core_rst_n` and off the shift mode's setup
+  (runs/15, section 3); every bound still holds.
 - The grade timing check extracts with the flow's own extractor, so only
   its derates, limits and pin selection are independent of the flow.
-- The Liberty models of release 1.2: the late clock to output of
+- The Liberty models of release 1.3: the late clock to output of
   `reg_rdata[22]` reads 2.72 ps optimistic at SS and the hold of
-  `scan_in[5]` 2.53 ps, within the comparison's 3 ps. The bounds on
+  `scan_in[5]` 2.59 ps, within the comparison's 3 ps. The bounds on
   `core_rst_n` and `scan_in` hold from the tile's clock pin, and a chip
   that takes the two clocks as asynchronous must bound its path to
   `core_rst_n` itself (`doc/integration.rst`, section 8.1). Release 1.0's
@@ -276,6 +294,62 @@ floorplan utilization under the kept outline, and the rest of the list
 under Status. Releases 1.0 and 1.1 stay buildable from their own commits,
 `302be50` and `52f36b7`, as described for release 1.0.
 
+## Release 1.3
+
+Release 1.3 is the commit that adds run 15's record
+(`runs/15_release_1_3.rst`). It adds the counter `REALIGN_DISCARDED` at
+0x28, which counts the records that the block discards while it
+realigns after a core reset, and takes the ID's revision to 0x02
+(interface, sections 3.3 and 6; specification, section 14). The change is
+a functional ECO on release 1.2's routed layout, so that release 1.2 still
+builds from `rtl/`, `tb/`, `model/` and its scripts:
+
+- `eco/rtl.patch`, `eco/tb.patch` and `eco/model.patch` change copies of
+  the frozen sources that `make eco-src` makes under `build/eco/src`, and
+  `eco/design.json` describes the patched design.
+- `make eco-synth` synthesizes the patched RTL like the frozen build's
+  recorded choices, `make eco-plan` (`scripts/eco_plan.py`) finds the
+  registers whose logic changed and the cones to copy, and
+  `make eco-layout` (`flow/eco_change.tcl`) applies them to
+  `build/flow/final.odb` in free sites, stitches the new flops into the
+  scan chains, hangs them on existing clock leaves, repairs the touched
+  nets and routes them again.
+- `signoff/rast_tile_eco.toml` signs the ECO off with the same limits, a
+  `[frozen]` table on release 1.2's routed DEF and its own goals, and
+  `make eco-signoff` runs it with the own checks on the ECO layout.
+  `make signoff` runs it after release 1.2's, with `ECO_SIGNOFF_ARGS`.
+
+Release 1.2 (run 14) against release 1.3 (run 15):
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Placed standard cells | 80,845 | 81,093 (430 added, 182 removed) |
+| Cell area | 12,340.4 um2 | 12,370.1 um2 |
+| Power on the workload, estimate | 85.76 mW | 85.77 mW |
+| Setup slack, func, SS | +80.9 ps | +80.7 ps |
+| Setup slack, shift, SS | +470.9 ps | +360.5 ps |
+| Hold slack, FF | +6.5 ps | +6.5 ps |
+| Wire length | 395,481 um | 399,972 um |
+| Nets rerouted | | 976 |
+| Scan chains 0 to 6 | 1,707 to 1,708 flops | 1,712 to 1,713 flops |
+
+For the chip, the outline, the LEF, the pin map, the power pins, the
+port budgets and every delay, limit and exception of the SDCs are those
+of release 1.2; the LEF and the pin map are equal byte for byte. The
+register map gains 0x28, the ID reads 0x5241_0208, and a read of 0x28
+takes a counter read's time. The GDS, the netlists, the SPEF, the Liberty
+models and the clock-route report are new, and each SDC names other
+registers as its budgets' references (`doc/integration.rst`, section 8).
+`release/1.3/` keeps the text views and manifest, and sign-off's
+`[[rebuilt]]` compares them with the views just built. Releases 1.0 to
+1.2 stay buildable from their own commits, `302be50`, `52f36b7` and
+`aeb3202`, as described for release 1.0; `make signoff` on this commit
+rebuilds release 1.2's layout too, as the ECO's start.
+
+Run 15 also traces release 1.2's rise of SLVT cells from 2.1% to 7.2% to
+the tree stage's SLVT pass (`scripts/vt_by_stage.py`,
+`scripts/slvt_power.py`).
+
 ## Test command
 
 ```
@@ -287,13 +361,16 @@ mutant checks, synthesis and the layout flow through detailed placement,
 the equivalence proof of the placed netlist against the RTL, the early
 sign-off on the placed DEF, the placed-design check (`scripts/check_layout.py`)
 and the project's own checks (scan shift, four-state reset, SLVT share).
-It took 13.5 minutes on 4 threads on a clean clone of `aeb3202` with an
-empty `HOME`. The layout check prints the floorplan utilization as OPEN,
-since `signoff/pending` lists it.
+It also applies the release 1.3 patches and runs the sign-off command's
+design, bench, coverage and mutant checks on the patched design
+(`make eco-signoff-ci`). It took 18 minutes on 4 threads on a clean clone
+of `7f9672b` with an empty `HOME`, beside another build. The layout check prints the floorplan
+utilization as OPEN, since `signoff/pending` lists it.
 
 Other targets: `make signoff` rebuilds the level from the sources to GDS
 and the release, and runs the whole sign-off, the own checks, the grade
-timing check on the extracted layout and the release's checks
+timing check on the extracted layout and the release's checks, then the
+same for release 1.3's ECO (`ECO_SIGNOFF_ARGS` for its sign-off)
 (`SIGNOFF_ARGS=--release` applies the release bars, and
 `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`; the
 command takes the two in separate runs. The sign-off runs on four cores
@@ -321,6 +398,7 @@ to a scratch folder; a fresh clone makes it as a plain folder.
 | `tb/`, `model/` | the self-checking testbench, the SRAM models and the reference model |
 | `constraints/` | `func.sdc`, `shift.sdc` and the grade's tightening script `grade.tcl` |
 | `flow/` | one Tcl script per layout stage, driven by `flow/flow.mk` |
+| `eco/` | release 1.3: the patches to the frozen RTL, bench and model, the patched design's description, and its make rules |
 | `tools/` | everything specific to the four design tools |
 | `scripts/` | own checks, the clock-route report, the GDS merge |
 | `signoff/` | sign-off configuration, the specification's limits, open items |
