@@ -363,8 +363,8 @@ sign-off on the placed DEF, the placed-design check (`scripts/check_layout.py`)
 and the project's own checks (scan shift, four-state reset, SLVT share).
 It also applies the release 1.3 patches and runs the sign-off command's
 design, bench, coverage and mutant checks on the patched design
-(`make eco-signoff-ci`). It took 18 minutes on 4 threads on a clean clone
-of `7f9672b` with an empty `HOME`, beside another build. The layout check prints the floorplan
+(`make eco-signoff-ci`). It took 17.5 minutes on 4 threads on a clean
+clone of `5347860` with an empty `HOME`. The layout check prints the floorplan
 utilization as OPEN, since `signoff/pending` lists it.
 
 Other targets: `make signoff` rebuilds the level from the sources to GDS
