@@ -1,6 +1,11 @@
 # ----------------------------------------------------------------------------
-# eco.mk: release 1.3, a functional ECO on the routed layout
+# eco.mk: functional ECO on the routed layout
 # ----------------------------------------------------------------------------
+
+# A change is given as patches of rtl/, tb/ and model/ in eco/, with its
+# design description eco/design.json and its configuration
+# signoff/rast_tile_eco.toml. Release 1.3 was built this way from release
+# 1.2; its patches are merged into the sources since.
 
 .PHONY: eco-src eco-synth eco-plan eco-layout eco-gds eco-clock-report eco-release eco-release-refresh \
         eco-own-checks eco-picture eco-pins eco-frozen-list eco-signoff eco-signoff-ci
@@ -10,6 +15,9 @@ ECO_SRC      = $(ECO_DIR)/src
 ECO_DESIGN   = eco/design.json
 ECO_CONFIG   = signoff/rast_tile_eco.toml
 ECO_PATCHES  = $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
+
+# The release whose pins and LEF the ECO keeps
+ECO_FROZEN_RELEASE ?= release/1.4
 
 # The frozen sources, copied and patched
 ECO_BASE     = $(RTL) $(BENCH_FILES) $(SIM_MODELS)
@@ -51,7 +59,7 @@ ECO_NETLIST      = $(ECO_SYNTH_DIR)/$(TOP).v
 
 eco-synth: $(ECO_NETLIST)
 
-$(ECO_CHOICES_DIR)/inputs.sha256: $(RTL) $(ECO_SYNTH_SCRIPT) constraints/func.sdc constraints/grade.tcl \
+$(ECO_CHOICES_DIR)/inputs.sha256: $(RTL) $(ECO_SYNTH_SCRIPT) $(SDC) constraints/func_common.tcl constraints/grade.tcl \
 		/opt/signoff/sdc.tcl $(NETLIST) FORCE
 	$(call content_stamp,$(SYNTH_VERSION))
 
@@ -65,7 +73,7 @@ $(ECO_CHOICES): $(ECO_CHOICES_DIR)/inputs.sha256
 		|| { echo "eco: the frozen RTL did not give the frozen netlist again"; exit 1; }
 	@mv $@.next $@
 
-$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SRC)/applied $(ECO_RTL) $(ECO_SYNTH_SCRIPT) $(ECO_CHOICES) constraints/func.sdc \
+$(ECO_SYNTH_DIR)/inputs.sha256: $(ECO_SRC)/applied $(ECO_RTL) $(ECO_SYNTH_SCRIPT) $(ECO_CHOICES) $(SDC) constraints/func_common.tcl \
 		constraints/grade.tcl /opt/signoff/sdc.tcl FORCE
 	$(call content_stamp,$(SYNTH_VERSION))
 
@@ -137,7 +145,7 @@ endif
 # is taken as it is, so that make never rebuilds it by the flow's stages.
 ECO_VIEWS   = $(ECO_DIR)/views
 ECO_RELEASE = $(ECO_DIR)/release
-ECO_SAVED   = release/1.3
+ECO_SAVED  ?= release/eco
 ECO_MAKE    = $(MAKE) --no-print-directory RESULTS=$(ECO_RESULTS) VIEWS=$(ECO_VIEWS) RELEASE=$(ECO_RELEASE) \
               RELEASE_SAVED=$(ECO_SAVED) CHECKS_DIR=$(ECO_DIR)/checks \
               SIGNOFF_REPORT=build/signoff/rast_tile_eco/report.json -o $(ECO_RESULTS)/final.odb
@@ -177,19 +185,18 @@ $(ECO_DIR)/eco_layout.png: $(ECO_RESULTS)/final.def $(RESULTS)/final.def scripts
 	  --lef $(ECO_LEFS) --out $@
 
 # The pins may not change: the ECO's LEF pins and pin map equal those of
-# release 1.2, and the pin agreement holds
-ECO_PINS = $(PYTHON) scripts/pins_unchanged.py --lef $(ECO_RELEASE)/rast_tile.lef --pins $(ECO_RELEASE)/rast_tile_pins.csv \
-             --frozen-lef release/1.2/rast_tile.lef --frozen-pins release/1.2/rast_tile_pins.csv
-
+# the release it starts from, and the pin agreement holds
 eco-pins:
-	@status=0; \
-	$(ECO_MAKE) check-pins || status=1; \
-	$(ECO_PINS) || status=1; \
-	exit $$status
+	@$(ECO_MAKE) check-pins PINS_FROZEN=$(ECO_FROZEN_RELEASE)
 
 # The patched design's bench, coverage and mutants, as sign-off runs them
+ifeq ($(strip $(ECO_PATCHES)),)
+eco-signoff-ci:
+	@echo "eco: no patch in eco/, so the functional ECO was not run"
+else
 eco-signoff-ci: $(ECO_SRC)/applied
 	signoff run $(ECO_CONFIG) --only design,bench,coverage,mutants --out build/signoff-eco-ci -j $(THREADS)
+endif
 
 # The cells that the ECO removed are listed in [frozen] except, from the
 # stage's own list
@@ -199,6 +206,10 @@ eco-frozen-list: $(ECO_RESULTS)/final.odb
 	@$(ECO_EXCEPT) --check
 
 # The ECO signed off with its own checks
+ifeq ($(strip $(ECO_PATCHES)),)
+eco-signoff:
+	@echo "eco: no patch in eco/, so the functional ECO was not run"
+else
 eco-signoff: eco-gds eco-clock-report eco-release
 	@status=0; \
 	$(ECO_EXCEPT) --check || status=1; \
@@ -209,6 +220,7 @@ eco-signoff: eco-gds eco-clock-report eco-release
 	$(MAKE) --no-print-directory eco-pins || status=1; \
 	$(ECO_MAKE) compare-model || status=1; \
 	exit $$status
+endif
 
 # Single checks on the ECO layout, for the planted faults
 .PHONY: eco-clock-check eco-grade-timing eco-reset-x eco-scan-shift eco-slvt-share eco-compare-model

@@ -553,7 +553,7 @@ def main():
     parser.add_argument("--floorplan", required=True, help="DEF after the scan swap, before placement")
     parser.add_argument("--placed", required=True, help="DEF after scan stitching or detailed placement")
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
-    parser.add_argument("--pending", default="signoff/pending", help="list of open items")
+    parser.add_argument("--pending", default="tb/pending", help="list of open items")
     arguments = parser.parse_args()
 
     pending = set()

@@ -1,91 +1,0 @@
-{
-  "top": "rast_tile",
-  "files": [
-    "build/eco/src/rtl/clock_gate.sv",
-    "build/eco/src/rtl/sync_2ff.sv",
-    "build/eco/src/rtl/reset_sync.sv",
-    "build/eco/src/rtl/sram_sp_256x128.sv",
-    "build/eco/src/rtl/sram_2p_64x64.sv",
-    "build/eco/src/rtl/sram_2p_128x64.sv",
-    "build/eco/src/rtl/exp_table.sv",
-    "build/eco/src/rtl/west_if.sv",
-    "build/eco/src/rtl/list_buffer.sv",
-    "build/eco/src/rtl/setup.sv",
-    "build/eco/src/rtl/lane.sv",
-    "build/eco/src/rtl/tile_ctrl.sv",
-    "build/eco/src/rtl/east_if.sv",
-    "build/eco/src/rtl/reg_block.sv",
-    "build/eco/src/rtl/perf_counters.sv",
-    "build/eco/src/rtl/rast_tile.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk_core",
-      "period_ns": 1.111,
-      "target_ns": 1.111
-    },
-    {
-      "port": "clk_reg",
-      "period_ns": 10.0,
-      "target_ns": 10.0
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "reg_rst_n",
-      "active": "low",
-      "sync": false
-    }
-  ],
-  "bench": {
-    "top": "rast_tile_tb",
-    "files": [
-      "build/eco/src/model/rast_model_pkg.sv",
-      "build/eco/src/tb/rast_tile_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 10,
-    "plusargs": [
-      "+test=workload",
-      "+test=latency",
-      "+test=core_reset",
-      "+test=core_reset_write",
-      "+test=reg_reset",
-      "+test=backpressure",
-      "+test=registers",
-      "+test=saturation",
-      "+test=long_lists",
-      "+test=arithmetic",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
-    ]
-  },
-  "spec": "doc/specification.rst",
-  "model": "build/eco/src/model/rast_model_pkg.sv",
-  "macros": [
-    "fakeram_256x128",
-    "fakeregfile_64x64"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "Makefile",
-    "sdc": [
-      "constraints/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "throughput_ratio",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}
