@@ -13,7 +13,7 @@ CHECK_SIM      = $(SIM) $(SIM_THREADS)
 CHECK_TIMEOUT ?= 600
 
 .PHONY: own-checks scan-shift reset-x slvt-share scan-shift-bad reset-x-bad slvt-share-bad \
-        grade-timing grade-timing-bad cell-count cell-count-bad
+        grade-timing grade-timing-bad cell-count cell-count-bad sim-four-state sim-four-state-bad
 
 # ----------------------------------------------------------------------------
 # Commands
@@ -32,7 +32,7 @@ CELL_DEF   ?= $(RESULTS)/final.def
 CELL_COUNT  = $(PYTHON) scripts/cell_classes.py --groups 0 --max-cells $(CELL_LIMIT)
 
 # Takes --work. It times the final layout, one corner a session.
-GRADE_TIMING = $(PYTHON) scripts/grade_timing/run.py --platform $(PLATFORM_DIR) --tool "$(PNR)" \
+GRADE_TIMING = $(PYTHON) scripts/grade_timing/run.py --platform $(PLATFORM_DIR) --tool "$(PNR)" --modes func func_1ghz shift \
                --odb $(RESULTS)/final.odb --netlist $(RESULTS)/final.v --timeout $(CHECK_TIMEOUT)
 
 # The kit's RVT models, repeated under the LVT and SLVT names
@@ -69,6 +69,44 @@ own-checks: $(CHECK_CELLS)
 	$(SLVT_SHARE) --netlist $(CHECK_NETLIST) || failed="$$failed slvt-share"; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL$$failed"; exit 1; fi; \
 	echo "own-checks: PASS"
+
+# ----------------------------------------------------------------------------
+# Four-state testbench
+# ----------------------------------------------------------------------------
+
+SIM4_DIR      = build/sim4
+SIM4_BAD_DIR  = build/sim4_bad
+SIM4_SEED    ?= 1
+SIM4_RUN      = timeout $(CHECK_TIMEOUT) $(CHECK_SIM) --seed $(SIM4_SEED) --top $(BENCH_TOP)
+SIM4_SOURCES  = $(addprefix -I,$(RTL_INCLUDE) $(BENCH_INC)) $(SIM_CELLS) $(RTL) $(SIM_MODELS) $(BENCH_FILES)
+
+# Every run that sim makes, one after the other, with the same verdict. The
+# cell model and the run list come from the Makefile's rules, which are read
+# after this file, so they are made from the recipe.
+sim-four-state:
+	@$(MAKE) -s --no-print-directory $(SIM_CELLS) $(SIM_DIR)/runs.txt
+	@mkdir -p $(SIM4_DIR)
+	@printf '%s\n' $(SIM4_SOURCES) > $(SIM4_DIR)/files.f
+	@test -s $(SIM_DIR)/runs.txt || { echo "sim-four-state: FAIL no runs in $(SIM_DIR)/runs.txt"; exit 1; }
+	@failed=0; \
+	while IFS= read -r args; do \
+	  name=$$(echo "$$args" | tr -d '+' | tr ' ' ','); \
+	  log=$(SIM4_DIR)/$$name.log; \
+	  start=$$(date +%s%N); \
+	  status=0; \
+	  $(SIM4_RUN) -f $(SIM4_DIR)/files.f $$args +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null || status=$$?; \
+	  tenths=$$(( ($$(date +%s%N) - start) / 100000000 )); \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  summary="exit $$status, $$((tenths / 10)).$$((tenths % 10)) s, last line \"$$last\""; \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    echo "sim-four-state: $$name passed ($$summary)"; \
+	  else \
+	    echo "sim-four-state: $$name FAILED ($$summary), see $$log"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done < $(SIM_DIR)/runs.txt; \
+	if [ $$failed -ne 0 ]; then echo "sim-four-state: FAIL $$failed runs"; exit 1; fi; \
+	echo "sim-four-state: PASS"
 
 # ----------------------------------------------------------------------------
 # Bad inputs
@@ -118,3 +156,21 @@ grade-timing-bad:
 	@mkdir -p $(CHECK_CASES)
 	@$(PYTHON) tests/cases/grade_no_aging.py constraints/grade.tcl $(CHECK_CASES)/grade_no_aging.tcl
 	$(call expect_failure,$(GRADE_TIMING) --grade-override $(CHECK_CASES)/grade_no_aging.tcl --work $(CHECKS_DIR)/grade_timing_bad,$(CHECK_CASES)/grade_no_aging.out,^grade_timing: FAIL .*func/SS/derates .*func/FF/derates)
+
+# The two halves of every subtile aliased onto one framebuffer word in each
+# lane: the workload run must fail on the same-address slot assertion
+sim-four-state-bad:
+	@$(MAKE) -s --no-print-directory $(SIM_CELLS)
+	@mkdir -p $(SIM4_BAD_DIR)
+	@$(PYTHON) tests/cases/adjacent_slots_violation.py rtl/lane.sv $(SIM4_BAD_DIR)/lane.sv
+	@printf '%s\n' $(patsubst rtl/lane.sv,$(SIM4_BAD_DIR)/lane.sv,$(SIM4_SOURCES)) > $(SIM4_BAD_DIR)/files.f
+	@log=$(SIM4_BAD_DIR)/workload.log; \
+	status=0; \
+	$(SIM4_RUN) -f $(SIM4_BAD_DIR)/files.f +test=workload +period_ns=$(SIM_PERIOD) > $$log 2>&1 < /dev/null || status=$$?; \
+	grep -m 4 -B 1 'u_lane\.adjacent_slots' $$log; \
+	echo "$$(grep -c 'u_lane\.adjacent_slots' $$log) reports of the assertion, last line \"$$(grep -v '^- ' $$log | tail -n 1)\""; \
+	if [ $$status -ne 0 ] && grep -q 'u_lane\.adjacent_slots' $$log; then \
+	  echo "$@: the check failed on its bad input, as it must (status $$status)"; \
+	else \
+	  echo "$@: the check did not fail as expected (status $$status), see $$log"; exit 1; \
+	fi
