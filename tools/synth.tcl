@@ -67,7 +67,7 @@ set_dont_touch [get_cells -hierarchical *u_icg]
 # Constraints
 # =============================================================================
 set ::env(CORNER_ROLE) slow
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $::env(SDC)
 
 # =============================================================================
 # Build
