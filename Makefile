@@ -7,7 +7,12 @@ include tools/tools.mk
 SHELL         := /bin/bash
 .DEFAULT_GOAL := synth
 
-SIGNOFF_CONFIG = signoff/rast_tile.toml
+SIGNOFF_CONFIG      = signoff/rast_tile.toml
+SIGNOFF_CONFIG_1GHZ = signoff/rast_tile_1ghz.toml
+
+# The layout is built to the 1 GHz grade's functional constraints and
+# signed off at both grades
+export SDC ?= constraints/func_1ghz.sdc
 
 # =============================================================================
 # Design description
@@ -48,7 +53,7 @@ SYNTH_LOG   = $(SYNTH_DIR)/synth.log
 .PHONY: synth
 synth: $(NETLIST)
 
-$(SYNTH_DIR)/inputs.sha256: design.json $(RTL) $(SYNTH_SCRIPT) constraints/func.sdc \
+$(SYNTH_DIR)/inputs.sha256: design.json $(RTL) $(SYNTH_SCRIPT) $(SDC) constraints/func_common.tcl \
 		constraints/grade.tcl /opt/signoff/sdc.tcl FORCE
 	$(call content_stamp,$(SYNTH_VERSION))
 
@@ -170,10 +175,11 @@ $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha256
 .PHONY: signoff-ci early signoff
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock --out build/signoff-ci-900 -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG_1GHZ) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(THREADS)
 
 early: $(PLACED_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG_1GHZ) --early $(PLACED_DEF) --out build/signoff-early -j $(THREADS)
 
 # The whole level from the sources to GDS and the hand-off release, then the
 # command, the own checks on the final netlist, the grade's timing on the
@@ -186,13 +192,15 @@ SIGNOFF_ARGS ?=
 # core count is set apart from the flow's.
 SIGNOFF_THREADS ?= 4
 
-# Release 1.3, the ECO on this layout, is signed off after it, with
-# ECO_SIGNOFF_ARGS
+# One layout, signed off at both speed grades. A functional ECO in eco/ is
+# signed off after it, with ECO_SIGNOFF_ARGS.
+
 signoff: gds clock-report release
 	@status=0; \
+	signoff run $(SIGNOFF_CONFIG_1GHZ) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(RESULTS)/final.v || status=1; \
-	$(MAKE) --no-print-directory cell-count || status=1; \
+	$(MAKE) --no-print-directory check-layout || status=1; \
 	$(MAKE) --no-print-directory grade-timing || status=1; \
 	$(MAKE) --no-print-directory check-handoff-sdc || status=1; \
 	$(MAKE) --no-print-directory check-pins || status=1; \
@@ -204,4 +212,4 @@ signoff: gds clock-report release
 # Continuous integration
 # =============================================================================
 .PHONY: ci
-ci: signoff-ci eco-signoff-ci place equiv early check-layout own-checks
+ci: signoff-ci place equiv early check-layout own-checks

@@ -4,7 +4,7 @@
 
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export NETLIST      ?= build/synth/rast_tile.v
-export SDC          ?= constraints/func.sdc
+export SDC          ?= constraints/func_1ghz.sdc
 export RESULTS      ?= build/flow
 
 OPENROAD    ?= openroad

@@ -7,13 +7,19 @@
 
 export VIEWS   ?= build/views
 RELEASE        ?= build/release
-RELEASE_SAVED   = release/1.2
+RELEASE_SAVED   = release/1.4
 VIEW_LOGS       = $(VIEWS)/logs
 VIEW_CASES      = $(VIEWS)/cases
 VIEW_KIT        = $(VIEWS)/kit
 VIEW_CORNERS    = SS TT FF
-VIEW_MODES      = func shift
+VIEW_MODES      = func func_1ghz shift
 MODEL_ROLES     = late early
+
+# Timing models of each speed grade, from its functional mode
+MODEL_GRADES    = func func_1ghz
+model_name      = rast_tile$(subst func,,$(1))
+MODEL_LIBS      = $(foreach grade,$(MODEL_GRADES),$(foreach corner,$(VIEW_CORNERS),$(foreach role,$(MODEL_ROLES),\
+                    $(call model_name,$(grade))_$(corner)_$(role).lib)))
 VIEW_GENERATOR  = flow/views.tcl, make release
 SIGNOFF_SDC     = /opt/signoff/sdc.tcl
 
@@ -22,8 +28,7 @@ OPENROAD_RUN   = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 RELEASE_FILE   = $(PYTHON) scripts/release_file.py
 
 # Text views, kept in the repository as well
-RELEASE_TEXT  = rast_tile.lef rast_tile_pins.csv rast_tile_clock_route.rpt \
-                $(foreach corner,$(VIEW_CORNERS),$(foreach role,$(MODEL_ROLES),rast_tile_$(corner)_$(role).lib)) \
+RELEASE_TEXT  = rast_tile.lef rast_tile_pins.csv rast_tile_clock_route.rpt $(MODEL_LIBS) \
                 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),rast_tile_$(mode)_$(corner).sdc))
 
 # Large views, identified by the manifest alone
@@ -99,7 +104,7 @@ $(VIEWS)/rast_tile_%.spef: $(VIEW_LOGS)/rast_tile.written.spef scripts/release_f
 # The grade's derates and the reference register of each port budget
 # differ by corner, so each mode has one file for each corner
 define constraints_rule
-$(VIEW_LOGS)/rast_tile_$(1)_$(2).written.sdc: flow/views.tcl constraints/$(1).sdc constraints/grade.tcl \
+$(VIEW_LOGS)/rast_tile_$(1)_$(2).written.sdc: flow/views.tcl constraints/$(1).sdc constraints/grade.tcl constraints/func_common.tcl \
 		$(SIGNOFF_SDC) $(RESULTS)/final.def $(VIEWS)/rast_tile_$(2).spef $(VIEW_KIT)/$(2).list
 	$$(call view_session,constraints_$(1)_$(2),VIEW_STEP=constraints VIEW_MODE=$(1) VIEW_CORNER=$(2),$$(OPENROAD_RUN))
 endef
@@ -112,15 +117,18 @@ $(VIEWS)/rast_tile_%.sdc: $(VIEW_LOGS)/rast_tile_%.written.sdc scripts/release_f
 # Timing models
 # ----------------------------------------------------------------------------
 
-# A late and an early library a corner, from one session: a timer reads
-# the first for its late paths and the second for its early paths
-$(VIEW_LOGS)/rast_tile_%_late.written.lib $(VIEW_LOGS)/rast_tile_%_early.written.lib: \
-		flow/views.tcl $(VIEWS)/rast_tile_func_%.sdc $(VIEWS)/rast_tile.v \
-		$(VIEWS)/rast_tile_%.spef $(VIEW_KIT)/%.list
-	$(call view_session,model_$*,VIEW_STEP=model VIEW_CORNER=$*,$(STA))
+# A late and an early library a grade and corner, from one session: a timer
+# reads the first for its late paths and the second for its early paths
+define model_rule
+$(VIEW_LOGS)/$(call model_name,$(1))_$(2)_late.written.lib $(VIEW_LOGS)/$(call model_name,$(1))_$(2)_early.written.lib &: \
+		flow/views.tcl $(VIEWS)/rast_tile_$(1)_$(2).sdc $(VIEWS)/rast_tile.v \
+		$(VIEWS)/rast_tile_$(2).spef $(VIEW_KIT)/$(2).list
+	$$(call view_session,model_$(1)_$(2),VIEW_STEP=model VIEW_MODE=$(1) VIEW_CORNER=$(2),$$(STA))
+endef
+$(foreach grade,$(MODEL_GRADES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call model_rule,$(grade),$(corner)))))
 
 # The libraries as written are kept beside the session's log
-.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(foreach role,$(MODEL_ROLES),$(VIEW_LOGS)/rast_tile_$(corner)_$(role).written.lib))
+.SECONDARY: $(addprefix $(VIEW_LOGS)/,$(MODEL_LIBS:.lib=.written.lib))
 
 $(VIEWS)/rast_tile_%.lib: $(VIEW_LOGS)/rast_tile_%.written.lib scripts/release_file.py
 	@$(RELEASE_FILE) --generator "$(VIEW_GENERATOR)" $< $@
@@ -172,17 +180,26 @@ release-refresh:
 # ----------------------------------------------------------------------------
 
 # Sign-off's report of the same layout and constraints
-SIGNOFF_REPORT ?= build/signoff/rast_tile/report.json
+# Sign-off's reports of the same layout and constraints, by grade
+SIGNOFF_REPORT      ?= build/signoff/rast_tile/report.json
+SIGNOFF_REPORT_1GHZ ?= build/signoff/rast_tile_1ghz/report.json
 
 HANDOFF_SDC   = $(PYTHON) scripts/handoff_sdc/run.py --views $(RELEASE) --kit $(VIEW_KIT) \
                   --sta "$(STA)" --signoff $(SIGNOFF_REPORT) --layout-def $(RESULTS)/final.def
+HANDOFF_1GHZ  = $(PYTHON) scripts/handoff_sdc/run.py --views $(RELEASE) --kit $(VIEW_KIT) \
+                  --sta "$(STA)" --signoff $(SIGNOFF_REPORT_1GHZ) --layout-def $(RESULTS)/final.def \
+                  --modes func_1ghz --signoff-modes func
 PIN_AGREEMENT = $(PYTHON) scripts/pin_agreement.py --pins $(RELEASE)/rast_tile_pins.csv \
                   --netlist $(RELEASE)/rast_tile.v --physical-netlist $(RELEASE)/rast_tile_physical.v \
-                  --liberty $(foreach corner,$(VIEW_CORNERS),$(foreach role,$(MODEL_ROLES),$(RELEASE)/rast_tile_$(corner)_$(role).lib))
+                  --liberty $(addprefix $(RELEASE)/,$(MODEL_LIBS))
 
 # Each mode and corner in a fresh timer with the hand-off files alone
+# Both grades; shift mode is the same at both and is read with 900 MHz
 check-handoff-sdc: $(VIEW_KIT_LISTS)
-	@$(HANDOFF_SDC) --work $(VIEWS)/readback
+	@status=0; \
+	$(HANDOFF_SDC) --work $(VIEWS)/readback || status=1; \
+	$(HANDOFF_1GHZ) --work $(VIEWS)/readback_1ghz || status=1; \
+	exit $$status
 
 # One port of the east interface misspelt in the functional SDC of the slow
 # corner: the timer must be seen to report it
@@ -192,8 +209,16 @@ check-handoff-sdc-bad: $(VIEW_KIT_LISTS)
 	$(call expect_failure,$(HANDOFF_SDC) --modes func --corners SS --sdc-override $(VIEW_CASES)/sdc_misspelt_port.sdc \
 	  --work $(VIEWS)/readback_bad,$(VIEW_CASES)/sdc_misspelt_port.out,^handoff_sdc: FAIL func/SS: the timer said .*east_redy)
 
+# The footprint is release 1.3's: its LEF pins and pin map, byte for byte
+PINS_FROZEN    ?= release/1.3
+PINS_UNCHANGED  = $(PYTHON) scripts/pins_unchanged.py --lef $(RELEASE)/rast_tile.lef --pins $(RELEASE)/rast_tile_pins.csv \
+                    --frozen-lef $(PINS_FROZEN)/rast_tile.lef --frozen-pins $(PINS_FROZEN)/rast_tile_pins.csv
+
 check-pins:
-	@$(PIN_AGREEMENT) --lef $(RELEASE)/rast_tile.lef
+	@status=0; \
+	$(PIN_AGREEMENT) --lef $(RELEASE)/rast_tile.lef || status=1; \
+	$(PINS_UNCHANGED) || status=1; \
+	exit $$status
 
 # The LEF without the top bit of east_data
 check-pins-bad:
@@ -210,7 +235,10 @@ MODEL_CORNERS ?= $(VIEW_CORNERS)
 MODEL_TIMING   = $(PYTHON) scripts/model_timing/run.py --kit $(VIEW_KIT) --sta "$(STA)" --corners $(MODEL_CORNERS)
 
 compare-model: $(VIEW_KIT_LISTS)
-	@$(MODEL_TIMING) --views $(RELEASE) --work $(VIEWS)/model_timing
+	@status=0; \
+	$(MODEL_TIMING) --views $(RELEASE) --work $(VIEWS)/model_timing || status=1; \
+	$(MODEL_TIMING) --grade _1ghz --views $(RELEASE) --work $(VIEWS)/model_timing_1ghz || status=1; \
+	exit $$status
 
 # The fast corner's early library replaced by its late library, as release
 # 1.0 modelled every output: the early clock to output must fail

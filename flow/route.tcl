@@ -29,11 +29,11 @@ read_liberty $libraries/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz
 set corner_libraries(slow) [lmap library [get_libs {*_SS_* fake*}] {get_name $library}]
 set corner_libraries(fast) [lmap library [get_libs {*_FF_* fake*}] {get_name $library}]
 
-set scenes {
-  func_slow   constraints/func.sdc   slow
-  func_fast   constraints/func.sdc   fast
-  shift_fast  constraints/shift.sdc  fast
-}
+# The functional scenes take the grade's SDC that the flow builds to
+set scenes [list \
+  func_slow   $::env(SDC)            slow \
+  func_fast   $::env(SDC)            fast \
+  shift_fast  constraints/shift.sdc  fast]
 foreach {scene sdc role} $scenes {
   set ::env(CORNER_ROLE) $role
   set_mode $scene

@@ -149,8 +149,8 @@ if {$step eq "constraints"} {
   write_sdc -no_timestamp -digits 4 $views/logs/${top}_${mode}_$corner.written.sdc
 
   # The input transitions that the assumed drivers give, for the model
-  if {$mode eq "func"} {
-    set slews [open $views/logs/${top}_func_$corner.slews w]
+  if {[string match func* $mode]} {
+    set slews [open $views/logs/${top}_${mode}_$corner.slews w]
     foreach port [all_inputs] {
       set values {}
       foreach property {slew_max_rise slew_max_fall slew_min_rise slew_min_fall} {
@@ -194,14 +194,18 @@ if {$step eq "constraints"} {
 if {$step eq "model"} {
   set corner [corner_of_step]
 
+  # func or func_1ghz; the 1 GHz grade's libraries are rast_tile_1ghz_*
+  set mode  [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
+  set model ${top}[string range $mode 4 end]_$corner
+
   suppress_msg 1212
   read_libraries $corner
   read_verilog $views/$top.v
   link_design $top
   read_spef $views/${top}_$corner.spef
 
-  set source [open $views/${top}_func_$corner.sdc]
-  set kept   [open $views/logs/${top}_func_$corner.model.sdc w]
+  set source [open $views/${top}_${mode}_$corner.sdc]
+  set kept   [open $views/logs/${top}_${mode}_$corner.model.sdc w]
   set dropped 0
   set derate_lines {}
   set uncertainty  {}
@@ -225,21 +229,21 @@ if {$step eq "model"} {
   close $source
   close $kept
   if {$dropped == 0} {
-    fail "no port constraints in $views/${top}_func_$corner.sdc"
+    fail "no port constraints in $views/${top}_${mode}_$corner.sdc"
   }
   if {[llength $derate_lines] == 0} {
-    fail "no derates in $views/${top}_func_$corner.sdc"
+    fail "no derates in $views/${top}_${mode}_$corner.sdc"
   }
-  read_sdc $views/logs/${top}_func_$corner.model.sdc
+  read_sdc $views/logs/${top}_${mode}_$corner.model.sdc
   foreach clock [all_clocks] {
     foreach side {setup hold} {
       if {![dict exists $uncertainty [get_name $clock] $side]} {
-        fail "no $side uncertainty for [get_name $clock] in $views/${top}_func_$corner.sdc"
+        fail "no $side uncertainty for [get_name $clock] in $views/${top}_${mode}_$corner.sdc"
       }
     }
   }
 
-  set slews [open $views/logs/${top}_func_$corner.slews]
+  set slews [open $views/logs/${top}_${mode}_$corner.slews]
   foreach line [split [string trim [read $slews]] "\n"] {
     lassign $line name rise_max fall_max rise_min fall_min
     set port [get_ports $name]
@@ -249,8 +253,8 @@ if {$step eq "model"} {
     set_input_transition -fall -min $fall_min $port
   }
   close $slews
-  write_timing_model -library_name ${top}_${corner}_late -cell_name $top \
-    $views/logs/${top}_$corner.underated.lib
+  write_timing_model -library_name ${model}_late -cell_name $top \
+    $views/logs/${model}.underated.lib
 
   # --------------------------------------------------------------------------
   # Paths behind each arc
@@ -327,9 +331,9 @@ if {$step eq "model"} {
     return $found
   }
 
-  set model [open $views/logs/${top}_$corner.underated.lib]
-  set lines [split [read $model] "\n"]
-  close $model
+  set underated [open $views/logs/${model}.underated.lib]
+  set lines [split [read $underated] "\n"]
+  close $underated
 
   # Arcs of the model, by port, related pin, type and table
   set arcs {}
@@ -442,7 +446,7 @@ if {$step eq "model"} {
   set bound_hold_guard 1.5
   set bounded {}
   set statement ""
-  set model_sdc [open $views/logs/${top}_func_$corner.model.sdc]
+  set model_sdc [open $views/logs/${top}_${mode}_$corner.model.sdc]
   foreach line [split [read $model_sdc] "\n"] {
     if {[string index $line end] eq "\\"} {
       append statement [string range $line 0 end-1] " "
@@ -556,10 +560,10 @@ if {$step eq "model"} {
     return $moved
   }
 
-  set moved [write_model $lines $arcs $values {} ${top}_${corner}_late \
-               $views/logs/${top}_${corner}_late.written.lib]
-  write_model $lines $arcs $values $early_shift ${top}_${corner}_early \
-    $views/logs/${top}_${corner}_early.written.lib
+  set moved [write_model $lines $arcs $values {} ${model}_late \
+               $views/logs/${model}_late.written.lib]
+  write_model $lines $arcs $values $early_shift ${model}_early \
+    $views/logs/${model}_early.written.lib
 
   set largest_shift 0.0
   dict for {key shift} $early_shift {

@@ -48,8 +48,12 @@ def liberty_files(kit, corner):
     return [require_file(path) for path in listed]
 
 
-def signoff_figures(report_path, layout_def, constraints, modes):
-    """Sign-off's slack in ps by (mode, corner, check), once its inputs are shown to be ours."""
+def signoff_figures(report_path, layout_def, constraints, modes, signoff_modes):
+    """Sign-off's slack in ps by (mode, corner, check), once its inputs are shown to be ours.
+
+    A hand-off mode is timed by sign-off under the name given for it in
+    signoff_modes, as func_1ghz is the func mode of the 1 GHz configuration.
+    """
     report = json.load(open(require_file(report_path)))
     inputs = report.get("inputs", {})
     expected = {"final.def": layout_def}
@@ -71,8 +75,10 @@ def signoff_figures(report_path, layout_def, constraints, modes):
     for name, value in report.get("figures", {}).items():
         match = pattern.match(name)
         if match:
-            check, mode, corner = match.groups()
-            figures[(mode, corner, check)] = float(value) * 1000.0
+            check, signoff_mode, corner = match.groups()
+            for mode, named in zip(modes, signoff_modes):
+                if named == signoff_mode:
+                    figures[(mode, corner, check)] = float(value) * 1000.0
     return figures
 
 
@@ -143,6 +149,7 @@ def main():
     parser.add_argument("--kit", required=True, help="folder of the Liberty lists by corner")
     parser.add_argument("--sta", default="sta -no_init -no_splash -exit", help="timer command, as one string")
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])
+    parser.add_argument("--signoff-modes", nargs="+", help="sign-off's name of each mode (default: the same)")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--sdc-override", help="SDC to read in place of the hand-off one")
     parser.add_argument("--work", required=True)
@@ -151,8 +158,13 @@ def main():
 
     rows = []
     faults = []
+    signoff_modes = args.signoff_modes or args.modes
+    if len(signoff_modes) != len(args.modes):
+        print("handoff_sdc: FAIL %d sign-off modes given for %d modes" % (len(signoff_modes), len(args.modes)))
+        return 1
+
     try:
-        figures = signoff_figures(args.signoff, args.layout_def, args.constraints, args.modes)
+        figures = signoff_figures(args.signoff, args.layout_def, args.constraints, args.modes, signoff_modes)
         work = os.path.abspath(args.work)
         for mode in args.modes:
             for corner in args.corners:

@@ -171,9 +171,10 @@ def port_table(args, label, folder, environment):
 def compare_corner(args, corner, work):
     folder = os.path.join(work, corner)
     os.makedirs(folder, exist_ok=True)
-    sdc = require_file(os.path.join(args.views, "rast_tile_func_%s.sdc" % corner))
-    late = require_file(os.path.join(args.views, "rast_tile_%s_late.lib" % corner))
-    early = require_file(os.path.join(args.views, "rast_tile_%s_early.lib" % corner))
+    model = "rast_tile%s_%s" % (args.grade, corner)
+    sdc = require_file(os.path.join(args.views, "rast_tile_func%s_%s.sdc" % (args.grade, corner)))
+    late = require_file(os.path.join(args.views, "%s_late.lib" % model))
+    early = require_file(os.path.join(args.views, "%s_early.lib" % model))
     netlist = require_file(os.path.join(args.views, "rast_tile.v"))
     libraries = liberty_files(args.kit, corner)
 
@@ -259,6 +260,8 @@ def main():
     parser.add_argument("--kit", required=True, help="folder of the Liberty lists by corner")
     parser.add_argument("--sta", default="sta -no_init -no_splash -exit")
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
+    parser.add_argument("--grade", default="", choices=["", "_1ghz"],
+                        help="the speed grade's suffix of the SDC and library names (900 MHz: none)")
     parser.add_argument("--limit", type=float, default=3.0,
                         help="largest difference in ps, either way, at a port without a max_delay bound")
     parser.add_argument("--work", required=True)
@@ -328,8 +331,9 @@ def main():
         print("model_timing: FAIL %s" % line)
     if failures:
         return 1
-    print("model_timing: PASS %d port checks at %s; ports without a bound within %.1f ps either way, "
-          "ports under a max_delay bound never optimistic" % (len(rows), " ".join(args.corners), args.limit))
+    print("model_timing: PASS %d port checks of the %s grade at %s; ports without a bound within %.1f ps either way, "
+          "ports under a max_delay bound never optimistic" % (
+              len(rows), "1 GHz" if args.grade else "900 MHz", " ".join(args.corners), args.limit))
     return 0
 
 
