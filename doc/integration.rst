@@ -715,7 +715,10 @@ The tile is brought up as follows:
 The register block sends its values to the core after every reset, so
 ``west_ready`` rises even when no configuration is written. The bound on
 that delay after a core reset is given in the interface specification,
-section 8.3.
+section 8.3. It is 4 ``clk_reg`` and 11 ``clk_core`` periods: with
+``clk_reg`` at 100 MHz, 52.2 ns or 47 ``clk_core`` cycles at 900 MHz, and
+51.0 ns or 51 cycles at 1 GHz. A controller that counts cycles must count
+those of its grade.
 
 11 Use in the SoC
 =================

@@ -577,7 +577,9 @@ After a core reset, ``west_ready`` stays low until the core holds a
 configuration copy. During the reset the core's acknowledge follows the
 register block's toggle, so the copy always comes from a transfer that the
 core asks for when the reset ends. Its delays are below, from the rise of
-``core_rst_n``.
+``core_rst_n``. Each crossing is bounded by one ``clk_core`` period of the
+speed grade, so the bound is stated in ns, and its count of ``clk_core``
+cycles depends on the grade.
 
 .. list-table::
    :header-rows: 1
@@ -590,18 +592,33 @@ core asks for when the reset ends. Its delays are below, from the rise of
    * - ``cfg_want`` registered
      - 1 ``clk_core``
    * - Crossing to the register block
-     - 1.111 ns
+     - 1 ``clk_core``
    * - Synchronizer (one edge for metastability and two stages) and the
        transfer's start
      - 4 ``clk_reg``
    * - Crossing to the core
-     - 1.111 ns
+     - 1 ``clk_core``
    * - Synchronizer (one edge for metastability and two stages), copy
        taken, ``west_ready`` registered
      - 5 ``clk_core``
    * - Total
-     - 4 ``clk_reg`` + 11 ``clk_core`` periods, 52.2 ns, 47 ``clk_core``
-       cycles
+     - 4 ``clk_reg`` + 11 ``clk_core`` periods
+
+With ``clk_reg`` at 100 MHz the total is as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Speed grade
+     - Bound
+     - ``clk_core`` cycles
+   * - 900 MHz
+     - 52.2 ns
+     - 47
+   * - 1 GHz
+     - 51.0 ns
+     - 51
 
 The first tile after the reset therefore uses the values that a register
 read returns at the end of the reset, writes made during the reset

@@ -1397,3 +1397,259 @@ as well.
      - At least +0.005
    * - ``power_mw`` on the workload
      - At most 86.3
+
+15 The 1 GHz speed grade
+========================
+
+15.1 Grades
+-----------
+
+The SoC's faster part clocks the tile at 1 GHz. Release 1.4 is one layout
+for both grades. It is built to the 1 GHz constraints and signed off twice
+from the same database: at 1 GHz against the 1 GHz limits, and at 900 MHz
+against the specification's limits. Only the ``clk_core`` period of mode
+``func`` differs between the grades, with the crossing bounds of section 8
+and the longest max delay at one ``clk_core`` period. The uncertainties,
+derates, transitions, layers, IR drop, SLVT share, latency in cycles,
+throughput, outline and port budgets are the same at both grades. The port
+budgets are absolute (west 500 ps, east 560 ps, register port 5.0 ns), so
+the tile keeps 111 ps less of each port path at 1 GHz. Scan shift stays at
+100 MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Grade
+     - ``clk_core`` period
+     - Constraints
+     - Sign-off configuration
+   * - 900 MHz
+     - 1.111 ns
+     - ``constraints/func.sdc``
+     - ``signoff/rast_tile.toml``
+   * - 1 GHz
+     - 1.000 ns
+     - ``constraints/func_1ghz.sdc``
+     - ``signoff/rast_tile_1ghz.toml``
+
+The outline, the ten SRAMs, the pins and the register map are release
+1.3's, so the LEF pins and the pin map of release 1.4 equal release 1.3's
+byte for byte. The floorplan and the macro placement change only where a
+report of a 1 GHz layout gives the reason, recorded here.
+
+15.2 Update stage at 1 GHz
+--------------------------
+
+At the slow corner the update stage of section 5 has about
+1,000 - 33 - 60 - 25 - 20 = 862 ps, or 775 ps before the aging derate of
+1.113, against 970 and 870 ps at 900 MHz. Release 1.3 closes at 900 MHz
+with its worst paths about 80 ps inside the period, so at 1 GHz they are
+about 30 ps short before the +20 ps goal, or about 50 ps short with it,
+about 5% of the stage.
+
+15.3 Path families
+------------------
+
+The table below gives the worst setup slack of each path family on release
+1.3's routed layout at SS with the derates, read by
+``scripts/path_families.py`` (make path-families) with the parasitics of
+the release, at both periods. The column "to gain" is what the family must
+gain to reach the goal of +20 ps at 1 GHz. Endpoints are those below
++20 ps at 1 GHz. These timing figures rest on the SRAMs' typical-only
+views where a path starts or ends at an SRAM, and are estimates there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 10 10 30
+
+   * - Family
+     - 1.111 ns, ps
+     - 1.000 ns, ps
+     - To gain, ps
+     - Endpoints
+     - Means
+   * - Lane ``wr_word`` and the forwarded 12x8 multiply
+     - +89.8
+     - -21.2
+     - 41
+     - 79
+     - Sizing and SLVT on failing paths, placement
+   * - Lane ``px_data_n``
+     - +102.2
+     - -8.8
+     - 29
+     - 121
+     - Sizing and SLVT on failing paths
+   * - Lane products and table lookup (``product_*``, ``lookup_value``)
+     - +80.0
+     - -31.0
+     - 51
+     - 91
+     - Sizing and SLVT on failing paths
+   * - ``u_setup`` products
+     - +94.4
+     - -16.6
+     - 37
+     - 83
+     - Sizing and SLVT on failing paths
+   * - ``u_setup`` sign stage into the broadcast (``bc_x_q``, ``bc_y_q``,
+       ``bc_u_q``)
+     - +70.1
+     - -40.9
+     - 61
+     - 28
+     - Sizing and SLVT on failing paths; a stage if that fails (15.5)
+   * - Event counters of ``perf_counters``
+     - +88.8
+     - -22.2
+     - 42
+     - 9
+     - Sizing on failing paths
+   * - Row and column broadcasts to the lanes
+     - +354.7
+     - +243.7
+     - none
+     - 0
+     - None
+   * - Saturation reduction
+     - +357.9
+     - +246.9
+     - none
+     - 0
+     - None
+   * - SRAM reads (estimate)
+     - +725.2
+     - +614.2
+     - none
+     - 0
+     - None
+   * - West inputs, 500 ps budget
+     - +288.5
+     - +177.5
+     - none
+     - 0
+     - None
+   * - ``west_ready``, 500 ps budget
+     - +170.9
+     - +59.9
+     - none
+     - 0
+     - None
+   * - ``east_ready``, 560 ps budget
+     - +98.8
+     - -12.2
+     - 32
+     - 7
+     - Placement of ``east_if`` at the east pins, fanout, sizing
+   * - East outputs, 560 ps budget
+     - +139.7
+     - +28.7
+     - none
+     - 0
+     - Watched, since the core reset's path to ``east_valid`` sets it
+   * - Core reset
+     - +139.7
+     - +28.7
+     - none
+     - 0
+     - Watched, as above
+   * - Crossings, one ``clk_core`` period
+     - +354.1
+     - +243.1
+     - none
+     - 0
+     - None
+   * - Register port
+     - +4,549.9
+     - +4,549.9
+     - none
+     - 0
+     - None
+
+In all, 430 endpoints lie below +20 ps at 1 GHz. Every failing family
+starts and ends at registers inside one unit and spends over 99% of its
+path in cells (940 ps of cells against under 10 ps of wire), so the time
+is found in the cells of those paths rather than in the floorplan. The
+``east_ready`` input drives the pop of the east queue, the output
+register's clock gate enable and the in-flight count of ``tile_ctrl``. A
+registered ready would halve the drain's rate, so this path is kept short
+by placement and fanout.
+
+15.4 Threshold voltages
+-----------------------
+
+Synthesis and the first repairs use LVT cells. SLVT cells are allowed
+only in repairs that change the cells of failing paths, at placement and
+after the clock tree, and never in a pass that sizes every cell within a
+margin. Release 1.2's tree stage ran such a pass: it resized 19,761 cells,
+5,761 of them to SLVT, against 101 failing endpoints. The SLVT budget by
+family is below, as a share of about 82,000 placed cells; the
+specification's limit is 28%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Family
+     - SLVT cells, at most
+   * - Lane transmittance loop, products, lookup and ``px_data_n``
+       (eight lanes)
+     - 6,000
+   * - ``u_setup`` products and sign stage
+     - 1,500
+   * - ``east_ready`` and the counters
+     - 300
+   * - Clock tree, hold cells and other families
+     - None
+   * - Total
+     - 7,800 (9.5%)
+
+15.5 Pipelining
+---------------
+
+No stage is planned. If a family misses after sizing and SLVT, a stage is
+added only where a report of a 1 GHz layout calls for it, with its cycles
+counted against the limit of 96 (section 6.1 leaves 12). The loop and
+credit rules below bind any stage.
+
+* A stage in the transmittance loop must keep its two-slot recurrence
+  (``wr_word``, ``forward_q``, ``wr_word``) closed. Moving ``forward_q``
+  into the product keeps it. A stage after the update forwards slot
+  ``m - 2`` one edge late and breaks it.
+* A stage between the drain read and the east push lengthens the
+  six-cycle credit loop of section 6.3 and needs a seventh credit and a
+  seventh east entry, or the drain slows.
+* A stage in ``u_setup`` before the broadcast adds one cycle of latency
+  and moves every edge of section 5 after it by one.
+
+15.6 Goals
+----------
+
+The goals of release 1.4 are below. The specification's limits hold at
+both grades as well, and the floorplan utilization of section 10.1 stays
+listed while it is missed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1 GHz
+     - 900 MHz
+   * - ``setup_slack_ns`` (func, SS, with the derates)
+     - At least +0.020
+     - At least +0.040
+   * - ``hold_slack_ns``
+     - At least +0.005
+     - At least +0.005
+   * - ``power_mw`` on the workload
+     - At most 98.0
+     - At most 90.0
+   * - ``cell_area_um2``
+     - At most 13,000
+     - At most 13,000
+
+Release 1.3 draws 85.77 mW at 900 MHz, or 95.3 mW scaled to 1 GHz. The
+rest of the 1 GHz goal is for faster cells and any added registers. The
+900 MHz power goal is the 1 GHz goal scaled to 900 MHz.

@@ -174,3 +174,24 @@ sim-four-state-bad:
 	else \
 	  echo "$@: the check did not fail as expected (status $$status), see $$log"; exit 1; \
 	fi
+
+# ----------------------------------------------------------------------------
+# Path families
+# ----------------------------------------------------------------------------
+
+# Worst setup slack of each path family at SS with the derates, at both
+# grades, on the routed layout and its extracted parasitics
+PATH_ODB   ?= $(RESULTS)/final.odb
+PATH_SPEF  ?= $(VIEWS)/rast_tile_SS.spef
+PATH_DIR   ?= $(CHECKS_DIR)/path_families
+PATH_FAMILIES = $(PYTHON) scripts/path_families.py --tool "$(PNR)" --odb $(PATH_ODB) --spef $(PATH_SPEF) \
+                  --liberty-list $(VIEW_KIT)/SS.list
+
+.PHONY: path-families
+path-families: $(VIEW_KIT)/SS.list
+	@mkdir -p $(PATH_DIR)
+	@status=0; \
+	for grade in func func_1ghz; do \
+	  $(PATH_FAMILIES) --sdc constraints/$$grade.sdc --out $(PATH_DIR)/$$grade.rpt || status=1; \
+	done; \
+	exit $$status
