@@ -413,14 +413,15 @@ detailed_placement
 estimate_parasitics -placement
 report_stage "repair LVT"
 
-# SLVT goes only to the cells of failing paths. Without -few_cells this
-# pass sized every cell within the margin: 19,761 cells, 5,761 of them
-# made SLVT, against 101 failing endpoints at 900 MHz.
+# SLVT goes to the cells of paths under the 1 GHz goal of 20 ps, by Vt
+# swaps and sizing alone. With every move and a 50 ps margin this pass
+# resized 19,761 cells, 5,761 of them to SLVT, against 101 failing
+# endpoints at 900 MHz; with -few_cells it changed nothing at 1 GHz.
 set slvt_limit 0.28
 if {[worst_setup] < 0} {
   unset_dont_use [get_lib_cells $slvt_pattern]
   bar_cells $dont_use_patterns
-  repair_timing -setup -few_cells -setup_margin 50
+  repair_timing -setup -sequence {vt_swap size} -setup_margin 20
   detailed_placement
   estimate_parasitics -placement
   report_stage "repair SLVT"

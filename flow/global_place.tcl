@@ -11,6 +11,38 @@ bar_cells [concat $dont_use_patterns $slvt_pattern]
 check_constraint_coverage
 
 # ----------------------------------------------------------------------------
+# East interface control
+# ----------------------------------------------------------------------------
+
+# At 1 GHz east_ready keeps about 400 ps inside the block, into the queue's
+# pop, the beat count, the stall pulse and the data gate's enable. Placed
+# freely, the beat count and tile-end registers followed the counters to
+# the north-west, 185 um from the pin. These registers and the data gate
+# are held in a box beside the east interface pins.
+set block      [ord::get_db_block]
+set dbu        [$block getDbUnitsPerMicron]
+set east_box   {205.0 55.0 245.0 95.0}
+set east_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_east_if\.(beat_count_q|tile_done|stall|fill_q|read_ptr_q|write_ptr_q|valid_q|first_q|u_data_gate)} \
+         [$inst getName]]} {
+    lappend east_cells $inst
+  }
+}
+if {[llength $east_cells] < 20} {
+  fail "only [llength $east_cells] east interface control cells found"
+}
+set region [odb::dbRegion_create $block east_control]
+$region setRegionType INCLUSIVE
+lassign [lmap value $east_box {expr {round($value * $dbu)}}] x0 y0 x1 y1
+odb::dbBox_create $region $x0 $y0 $x1 $y1
+set group [odb::dbGroup_create $region east_control]
+foreach inst $east_cells {
+  $group addInst $inst
+}
+puts "East interface control: [llength $east_cells] cells in $east_box"
+
+# ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
