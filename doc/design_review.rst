@@ -589,6 +589,53 @@ were only read.
      - Left as they are, since the patch is the design that was laid out.
      - None
 
+The 1 GHz speed grade (specification, section 15) was reviewed before its
+first layout by a reviewer who read the requirements, the plan of the
+grade, the new limits and release 1.3's documents and reports, and
+recomputed the budgets at 1 GHz. The findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 30 22
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Test or run
+   * - R44
+     - The 900 MHz configuration still held release 1.2's goals (12,200
+       um2, 86.3 mW, 78,350 placed cells), which release 1.3 already
+       missed and a layout built for 1 GHz would miss further.
+     - High
+     - ``signoff/rast_tile.toml`` carries the speed grade's goals at
+       900 MHz: cell area at most 13,000 um2, power at most 90.0 mW,
+       setup at least +40 ps, hold at least +5 ps. Release 1.2's goals
+       and ``make cell-count`` stay in its record and leave
+       ``make signoff``.
+     - Release 1.4's clean-clone sign-off at both grades (runs/16)
+   * - R45
+     - The bound on ``west_ready`` after a core reset was stated as 47
+       ``clk_core`` cycles. At 1 GHz it is 51 ns, or 51 cycles, which a
+       late synchronizer resolution can reach.
+     - Low
+     - The interface (section 8.3) and the integration notes state the
+       bound in ns with the cycles of each grade: 52.2 ns or 47 cycles at
+       900 MHz, 51.0 ns or 51 cycles at 1 GHz.
+     - ``core_reset``, ``core_reset_write`` and ``reg_reset`` at each
+       grade's period: sign-off's ``bench`` of both configurations
+   * - R46
+     - ``east_ready`` keeps about +18 ps at 1 GHz on release 1.3's
+       layout, into the queue's pop, the output register's gate enable
+       and the in-flight count, under the +20 ps goal; a registered ready
+       would halve the drain's rate.
+     - Watch
+     - Named as a path family in the budget. The east interface's
+       control registers and data gate are placed beside the east pins
+       (specification, section 15.6).
+     - Path families of the 1 GHz layouts and sign-off's ``slack``
+       (runs/16)
+
 The tests leave the points below open or only partly shown.
 
 * The bench cannot see which framebuffer half a tile uses, so the rule
@@ -600,12 +647,12 @@ The tests leave the points below open or only partly shown.
   release 1.2. Release 1.3 counts them in ``REALIGN_DISCARDED``; the bench
   does not reach its 32-bit wrap, which would take 2\ :sup:`32` dropped
   records.
-* In the four-state simulator every run of the bench ends in BENCH PASS
-  but exits with 1: the ``adjacent_slots`` assertion of ``lane.sv`` fires
-  once a lane at the first ``clk_core`` edge, before the bench asserts
-  ``core_rst_n``, while the synchronized reset is still unknown. Release
-  1.2's RTL and bench do the same. Sign-off runs the bench in Verilator,
-  where it passes.
+* Until release 1.4 every four-state run of the bench ended in BENCH
+  PASS but exited with 1, because the ``adjacent_slots`` assertion of
+  ``lane.sv`` was evaluated while the reset was still unknown. Release 1.4
+  disables it while ``rst_n`` is not 1: ``make sim-four-state`` runs the
+  twelve runs to exit 0, and ``make sim-four-state-bad`` fails on the
+  assertion with two halves of a subtile aliased.
 * The checks of ``east_first`` on each transferred beat never failed on
   their own. In every broken design tried, the check made in every cycle
   failed first.

@@ -1580,12 +1580,15 @@ by placement and fanout.
 -----------------------
 
 Synthesis and the first repairs use LVT cells. SLVT cells are allowed
-only in repairs that change the cells of failing paths, at placement and
-after the clock tree, and never in a pass that sizes every cell within a
-margin. Release 1.2's tree stage ran such a pass: it resized 19,761 cells,
-5,761 of them to SLVT, against 101 failing endpoints. The SLVT budget by
-family is below, as a share of about 82,000 placed cells; the
-specification's limit is 28%.
+only in repairs of the paths under the 1 GHz goal, by Vt swaps and sizing
+alone, and never in a pass that sizes every cell within a margin. Release
+1.2's tree stage ran such a pass: it resized 19,761 cells, 5,761 of them
+to SLVT, against 101 failing endpoints. The few-cell repairs that the
+placement and tree stages otherwise use changed no cell at 1 GHz, where
+the tree stage began about 150 ps short. Every move without SLVT, at a
+margin of 20 ps, added 17,600 cells and took the cell area to 13,890 um2,
+over the goal. The budget below was set before the first layout, as a
+share of about 82,000 placed cells. The specification's limit is 28%.
 
 .. list-table::
    :header-rows: 1
@@ -1605,6 +1608,12 @@ specification's limit is 28%.
    * - Total
      - 7,800 (9.5%)
 
+The first 1 GHz layout (runs/16) took 11.4% SLVT at the tree stage, about
+1,600 cells over the budget, for 20 ps on every path. The share is held
+by the specification's limit of 28%, which the layout flow and
+``make slvt-share`` check, and the cells by family are recorded in the
+run.
+
 15.5 Pipelining
 ---------------
 
@@ -1623,7 +1632,19 @@ credit rules below bind any stage.
 * A stage in ``u_setup`` before the broadcast adds one cycle of latency
   and moves every edge of section 5 after it by one.
 
-15.6 Goals
+15.6 East interface placement
+------------------------------
+
+The east interface's control registers (``beat_count_q``, ``tile_done``,
+``stall``, ``fill_q``, the read and write pointers, ``valid_q``,
+``first_q``) and its data clock gate are placed in a box from (205, 55) to
+(245, 95) um, beside the east interface pins. Placed freely, the beat
+count and tile-end registers followed the event counters to the
+north-west, 185 um from ``east_ready``, whose path to the data gate's
+enable then missed by 7.9 ps at the tree stage. In the box that path
+keeps +44.7 ps there. The other regions of section 10.2 are unchanged.
+
+15.7 Goals
 ----------
 
 The goals of release 1.4 are below. The specification's limits hold at
