@@ -17,21 +17,3 @@ rast_tile,synth_cells,68441
 rast_tile,throughput_ratio,0.999917
 rast_tile,timed_endpoints,50860
 rast_tile,wire_length_um,395481
-rast_tile_eco,aspect_ratio,2
-rast_tile_eco,bench_latency_cycles,84
-rast_tile_eco,bench_rule_cycles,24073
-rast_tile_eco,bench_workload_cycles,24075
-rast_tile_eco,cell_area_um2,12370.1
-rast_tile_eco,core_area_um2,30317.1
-rast_tile_eco,die_area_um2,30317.1
-rast_tile_eco,excepted_endpoints,436
-rast_tile_eco,exceptions,45
-rast_tile_eco,hold_slack_ns,0.006543
-rast_tile_eco,max_delays_ns,1.111
-rast_tile_eco,period_ns,1.111
-rast_tile_eco,power_mw,85.7694
-rast_tile_eco,setup_slack_ns,0.08072
-rast_tile_eco,synth_cells,68829
-rast_tile_eco,throughput_ratio,0.999917
-rast_tile_eco,timed_endpoints,50996
-rast_tile_eco,wire_length_um,399972
