@@ -636,6 +636,41 @@ recomputed the budgets at 1 GHz. The findings are below.
      - Path families of the 1 GHz layouts and sign-off's ``slack``
        (runs/16)
 
+Release 1.4 changes one line of RTL: the ``adjacent_slots`` assertion of
+``lane.sv`` is disabled while ``rst_n`` is not 1, rather than while it is
+0, so that the four-state simulator no longer reports it before the
+first reset. A reviewer who had not written the change was given
+section 5 of the specification and the patch. The review ran the bench
+in Verilator and in the four-state simulator on the change, the planted
+aliasing fault in both, the old and new forms side by side on a small
+bench of its own with the reset driven to 0, 1, X and Z, and the lint of
+synthesis. Its one finding is below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 30 22
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Test or run
+   * - R47
+     - A lane reset that becomes unknown or floating after the first
+       reset now disables the assertion, where the old form reported the
+       violations in that window (with ``rst_n`` forced to X for 300 ns
+       in lane 0, 135 of 6,344 planted violations went unreported). In
+       two-state simulation the forms are the same.
+     - Low
+     - None. The lane's reset comes from the core reset synchronizer, or
+       from the pin when ``test_mode`` is high, and is unknown only
+       before the first reset or with ``test_mode`` unknown; the
+       four-state reset check of the netlist (``make reset-x``) covers
+       the reset's path.
+     - ``make sim-four-state`` (12 runs, exit 0) and
+       ``make sim-four-state-bad`` (fails on the assertion); sign-off's
+       ``bench``
+
 The tests leave the points below open or only partly shown.
 
 * The bench cannot see which framebuffer half a tile uses, so the rule

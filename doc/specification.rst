@@ -1637,12 +1637,16 @@ credit rules below bind any stage.
 
 The east interface's control registers (``beat_count_q``, ``tile_done``,
 ``stall``, ``fill_q``, the read and write pointers, ``valid_q``,
-``first_q``) and its data clock gate are placed in a box from (205, 55) to
-(245, 95) um, beside the east interface pins. Placed freely, the beat
-count and tile-end registers followed the event counters to the
-north-west, 185 um from ``east_ready``, whose path to the data gate's
-enable then missed by 7.9 ps at the tree stage. In the box that path
-keeps +44.7 ps there. The other regions of section 10.2 are unchanged.
+``first_q``) and its data clock gate are placed in a box from (228, 65) to
+(238, 85) um, 8 um inside the east edge beside ``east_ready`` and
+``east_valid``. Placed freely, the beat count and tile-end registers
+followed the event counters to the north-west, 185 um from
+``east_ready``, whose path to the data gate's enable then missed by
+7.9 ps at the tree stage. With these cells in a box at the east edge that
+path kept +44.7 ps there. The detailed placer keeps other cells out of a
+region, so the box is only as large as its cells and the repairs on them
+need: a first box of 40 x 40 um stood empty around its 30 cells. The
+other regions of section 10.2 are unchanged.
 
 15.7 Goals
 ----------

@@ -18,10 +18,12 @@ check_constraint_coverage
 # pop, the beat count, the stall pulse and the data gate's enable. Placed
 # freely, the beat count and tile-end registers followed the counters to
 # the north-west, 185 um from the pin. These registers and the data gate
-# are held in a box beside the east interface pins.
+# are held in a small box beside the east interface pins. The detailed
+# placer keeps other cells out of a region, so the box is no larger than
+# they need: a 40 x 40 um box stood empty around its 30 cells.
 set block      [ord::get_db_block]
 set dbu        [$block getDbUnitsPerMicron]
-set east_box   {205.0 55.0 245.0 95.0}
+set east_box   {228.0 65.0 238.0 85.0}
 set east_cells {}
 foreach inst [$block getInsts] {
   if {[regexp {^u_east_if\.(beat_count_q|tile_done|stall|fill_q|read_ptr_q|write_ptr_q|valid_q|first_q|u_data_gate)} \
