@@ -12,7 +12,8 @@ SIGNOFF_CONFIG_1GHZ = signoff/rast_tile_1ghz.toml
 
 # The layout is built to the 1 GHz grade's functional constraints and
 # signed off at both grades
-export SDC ?= constraints/func_1ghz.sdc
+export SDC       ?= constraints/func_1ghz.sdc
+export SHIFT_SDC ?= constraints/shift_1ghz.sdc
 
 # =============================================================================
 # Design description

@@ -122,7 +122,7 @@ eco-layout: $(ECO_RESULTS)/final.odb
 ifneq ($(RESULTS),$(ECO_RESULTS))
 
 $(ECO_RESULTS)/final.stamp: flow/eco_change.tcl $(FLOW_COMMON) $(LAYER_HOOK) $(ECO_PLAN) $(RESULTS)/final.odb \
-		$(RESULTS)/7_cts/scan_chains.txt $(CONSTRAINTS) constraints/shift.sdc FORCE
+		$(RESULTS)/7_cts/scan_chains.txt $(CONSTRAINTS) FORCE
 	$(stamp_inputs)
 
 $(ECO_RESULTS)/final.odb: $(ECO_RESULTS)/final.stamp

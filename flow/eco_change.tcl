@@ -472,7 +472,7 @@ set corner_libraries(fast) [lmap library [get_libs {*_FF_* fake*}] {get_name $li
 set scenes [list \
   func_slow   $::env(SDC)            slow \
   func_fast   $::env(SDC)            fast \
-  shift_fast  constraints/shift.sdc  fast]
+  shift_fast  $::env(SHIFT_SDC)      fast]
 foreach {scene sdc role} $scenes {
   set ::env(CORNER_ROLE) $role
   set_mode $scene

@@ -5,6 +5,7 @@
 export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export NETLIST      ?= build/synth/rast_tile.v
 export SDC          ?= constraints/func_1ghz.sdc
+export SHIFT_SDC    ?= constraints/shift_1ghz.sdc
 export RESULTS      ?= build/flow
 
 OPENROAD    ?= openroad
@@ -12,7 +13,7 @@ CONVERT     ?= convert
 PYTHON      ?= python3
 FLOW_LOGS    = $(RESULTS)/logs
 FLOW_COMMON  = flow/common.tcl
-CONSTRAINTS  = $(SDC) $(wildcard constraints/*.tcl)
+CONSTRAINTS  = $(SDC) $(SHIFT_SDC) $(wildcard constraints/*.tcl)
 
 .PHONY: floorplan scan pdn gpl stitch place picture check-layout check-layout-bad FORCE
 
@@ -31,7 +32,7 @@ place:     $(RESULTS)/6_place.odb
 # Its stamp holds a digest of the inputs and is rewritten only when that moves.
 define stamp_inputs
 	@mkdir -p $(@D)
-	@{ echo "$(PLATFORM_DIR) $(NETLIST) $(SDC)"; \
+	@{ echo "$(PLATFORM_DIR) $(NETLIST) $(SDC) $(SHIFT_SDC)"; \
 	   sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.next
 	@if cmp -s $@.next $@; then rm -f $@.next; else mv $@.next $@; fi
 endef
@@ -135,7 +136,7 @@ route: $(RESULTS)/8_route.odb
 eco:   $(RESULTS)/9_eco.odb
 final: $(RESULTS)/final.odb
 
-$(RESULTS)/7_cts.stamp: flow/cts.tcl $(FLOW_COMMON) $(RESULTS)/6_place.odb $(CONSTRAINTS) constraints/shift.sdc FORCE
+$(RESULTS)/7_cts.stamp: flow/cts.tcl $(FLOW_COMMON) $(RESULTS)/6_place.odb $(CONSTRAINTS) FORCE
 	$(stamp_inputs)
 $(RESULTS)/7_cts.odb: $(RESULTS)/7_cts.stamp
 	$(call run_stage,7_cts,cts)
@@ -147,13 +148,13 @@ ROUTE_THREADS ?= 8
 # provide one
 export LAYER_HOOK ?= $(wildcard tools/route_layers.tcl)
 
-$(RESULTS)/8_route.stamp: flow/route.tcl $(FLOW_COMMON) $(LAYER_HOOK) $(RESULTS)/7_cts.odb $(CONSTRAINTS) constraints/shift.sdc FORCE
+$(RESULTS)/8_route.stamp: flow/route.tcl $(FLOW_COMMON) $(LAYER_HOOK) $(RESULTS)/7_cts.odb $(CONSTRAINTS) FORCE
 	$(stamp_inputs)
 $(RESULTS)/8_route.odb: export ROUTE_THREADS := $(ROUTE_THREADS)
 $(RESULTS)/8_route.odb: $(RESULTS)/8_route.stamp
 	$(call run_stage,8_route,route)
 
-$(RESULTS)/9_eco.stamp: flow/eco.tcl $(FLOW_COMMON) $(LAYER_HOOK) $(RESULTS)/8_route.odb $(CONSTRAINTS) constraints/shift.sdc FORCE
+$(RESULTS)/9_eco.stamp: flow/eco.tcl $(FLOW_COMMON) $(LAYER_HOOK) $(RESULTS)/8_route.odb $(CONSTRAINTS) FORCE
 	$(stamp_inputs)
 $(RESULTS)/9_eco.odb: export ROUTE_THREADS := $(ROUTE_THREADS)
 $(RESULTS)/9_eco.odb: $(RESULTS)/9_eco.stamp

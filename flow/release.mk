@@ -12,7 +12,7 @@ VIEW_LOGS       = $(VIEWS)/logs
 VIEW_CASES      = $(VIEWS)/cases
 VIEW_KIT        = $(VIEWS)/kit
 VIEW_CORNERS    = SS TT FF
-VIEW_MODES      = func func_1ghz shift
+VIEW_MODES      = func func_1ghz shift shift_1ghz
 MODEL_ROLES     = late early
 
 # Timing models of each speed grade, from its functional mode
@@ -104,7 +104,7 @@ $(VIEWS)/rast_tile_%.spef: $(VIEW_LOGS)/rast_tile.written.spef scripts/release_f
 # The grade's derates and the reference register of each port budget
 # differ by corner, so each mode has one file for each corner
 define constraints_rule
-$(VIEW_LOGS)/rast_tile_$(1)_$(2).written.sdc: flow/views.tcl constraints/$(1).sdc constraints/grade.tcl constraints/func_common.tcl \
+$(VIEW_LOGS)/rast_tile_$(1)_$(2).written.sdc: flow/views.tcl constraints/$(1).sdc constraints/grade.tcl constraints/func_common.tcl constraints/shift_common.tcl \
 		$(SIGNOFF_SDC) $(RESULTS)/final.def $(VIEWS)/rast_tile_$(2).spef $(VIEW_KIT)/$(2).list
 	$$(call view_session,constraints_$(1)_$(2),VIEW_STEP=constraints VIEW_MODE=$(1) VIEW_CORNER=$(2),$$(OPENROAD_RUN))
 endef
@@ -188,13 +188,13 @@ HANDOFF_SDC   = $(PYTHON) scripts/handoff_sdc/run.py --views $(RELEASE) --kit $(
                   --sta "$(STA)" --signoff $(SIGNOFF_REPORT) --layout-def $(RESULTS)/final.def
 HANDOFF_1GHZ  = $(PYTHON) scripts/handoff_sdc/run.py --views $(RELEASE) --kit $(VIEW_KIT) \
                   --sta "$(STA)" --signoff $(SIGNOFF_REPORT_1GHZ) --layout-def $(RESULTS)/final.def \
-                  --modes func_1ghz --signoff-modes func
+                  --modes func_1ghz shift_1ghz --signoff-modes func shift
 PIN_AGREEMENT = $(PYTHON) scripts/pin_agreement.py --pins $(RELEASE)/rast_tile_pins.csv \
                   --netlist $(RELEASE)/rast_tile.v --physical-netlist $(RELEASE)/rast_tile_physical.v \
                   --liberty $(addprefix $(RELEASE)/,$(MODEL_LIBS))
 
 # Each mode and corner in a fresh timer with the hand-off files alone
-# Both grades; shift mode is the same at both and is read with 900 MHz
+# Both grades, each against its own sign-off
 check-handoff-sdc: $(VIEW_KIT_LISTS)
 	@status=0; \
 	$(HANDOFF_SDC) --work $(VIEWS)/readback || status=1; \

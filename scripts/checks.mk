@@ -32,7 +32,7 @@ CELL_DEF   ?= $(RESULTS)/final.def
 CELL_COUNT  = $(PYTHON) scripts/cell_classes.py --groups 0 --max-cells $(CELL_LIMIT)
 
 # Takes --work. It times the final layout, one corner a session.
-GRADE_TIMING = $(PYTHON) scripts/grade_timing/run.py --platform $(PLATFORM_DIR) --tool "$(PNR)" --modes func func_1ghz shift \
+GRADE_TIMING = $(PYTHON) scripts/grade_timing/run.py --platform $(PLATFORM_DIR) --tool "$(PNR)" --modes func func_1ghz shift shift_1ghz \
                --odb $(RESULTS)/final.odb --netlist $(RESULTS)/final.v --timeout $(CHECK_TIMEOUT)
 
 # The kit's RVT models, repeated under the LVT and SLVT names

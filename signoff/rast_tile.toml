@@ -17,6 +17,11 @@ gds   = "build/flow/final.gds"
 name = "func"
 sdc  = ["constraints/func.sdc"]
 
+# Scan shift at 100 MHz, with the grade's crossing bounds
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
 # =============================================================================
 # Goals of release 1.4
 # =============================================================================

@@ -2,11 +2,6 @@
 # rast_tile_common.toml: sign-off settings shared by both speed grades
 # -----------------------------------------------------------------------------
 
-# Scan shift runs at 100 MHz at both grades
-[[mode]]
-name = "shift"
-sdc  = ["constraints/shift.sdc"]
-
 # =============================================================================
 # Port budgets
 # =============================================================================

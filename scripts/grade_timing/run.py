@@ -35,7 +35,7 @@ KIT_CELL = re.compile(r"\b\w+_ASAP7_75t_(SL|L|R)\b")
 NETLIST_KEYWORDS = ("module", "endmodule", "input", "output", "inout", "wire", "assign", "supply0", "supply1")
 NETLIST_INSTANCE = re.compile(r"^(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.S)
 GRADE_SOURCE = re.compile(r"^source\s+constraints/grade\.tcl\s*$", re.M)
-COMMON_SOURCE = re.compile(r"^source\s+(constraints/func_common\.tcl)\s*$", re.M)
+COMMON_SOURCE = re.compile(r"^source\s+(constraints/(?:func|shift)_common\.tcl)\s*$", re.M)
 ITEM_LINE = re.compile(r"^ITEM (\S+) (PASS|FAIL) (\S+) (.*)$")
 NOTE_LINE = re.compile(r"^NOTE (.*)$")
 
@@ -85,7 +85,7 @@ def constraint_files(modes, work, override):
         if not override:
             files[mode] = source
             continue
-        # The grade's functional SDC sources the body that both grades
+        # Each grade's SDC sources the body that both grades
         # share, which sources the grade script, so the body is read in
         text = open(source).read()
         text = COMMON_SOURCE.sub(lambda match: open(require_file(os.path.join(ROOT, match.group(1)))).read(), text)
