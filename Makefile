@@ -176,7 +176,7 @@ $(EQUIV_DIR)/equivalent: $(EQUIV_DIR)/inputs.sha256
 .PHONY: signoff-ci early signoff
 
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock --out build/signoff-ci-900 -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design --out build/signoff-ci-900 -j $(THREADS)
 	signoff run $(SIGNOFF_CONFIG_1GHZ) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j $(THREADS)
 
 early: $(PLACED_DEF)
