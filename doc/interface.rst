@@ -358,8 +358,9 @@ acknowledge rises at the edges below and falls one edge later.
 The counter read's figure holds with both clocks at their nominal
 frequencies and ``clk_core`` running. Its request toggle leaves at
 ``E + 1``, and the answer is back at the register block within four
-``clk_core`` periods plus two crossings of at most 1.111 ns each, 6.7 ns in
-all, inside one ``clk_reg`` period. The register side's synchronizer then takes the
+``clk_core`` periods plus two crossings of at most one ``clk_core``
+period each, 6.7 ns in all at 900 MHz and 6.0 ns at 1 GHz, inside one
+``clk_reg`` period. The register side's synchronizer then takes the
 answer at ``E + 2`` and ``E + 3``. The next request can be registered at
 ``E + 3`` after a local access and at ``E + 6`` after a counter read.
 
@@ -560,7 +561,7 @@ The bound of four periods holds outside a core reset and covers a
 transfer already in flight at the write. That transfer's acknowledge has
 passed the register block's synchronizer by ``W + 2``, the new transfer
 starts at ``W + 3``, and the core takes it within four ``clk_core``
-periods plus one crossing (5.6 ns).
+periods plus one crossing (5.6 ns at 900 MHz, 5.0 ns at 1 GHz).
 
 8.2 After a register reset
 --------------------------

@@ -9,7 +9,8 @@ Penobscot-RAST rasterizer tile: specification
 and streams each finished tile to the frame compositor. The sort unit
 sends one 128-bit record a cycle into the west edge, and every tile leaves
 the east edge as 32 beats of eight RGBA8 pixels. The block is one flat
-level on ASAP7. It runs on ``clk_core`` at 900 MHz (1.111 ns), apart from
+level on ASAP7. It runs on ``clk_core`` at 900 MHz (1.111 ns), or at
+1 GHz (1.000 ns) in the faster speed grade of section 15, apart from
 the register port, which runs on ``clk_reg`` at 100 MHz, asynchronous to
 ``clk_core``. It is planned at about 75,000 synthesized and 100,000
 placed standard cells, with ten SRAM macros. The lane count ``LANES`` is
@@ -700,7 +701,7 @@ The clocks are listed below. They are asynchronous to each other.
      - Mode ``shift``
      - Clocks
    * - ``clk_core``
-     - 900 MHz (1.111 ns)
+     - 900 MHz (1.111 ns), or 1 GHz (1.000 ns) in the faster grade
      - 100 MHz
      - Everything but the register block
    * - ``clk_reg``
@@ -863,8 +864,8 @@ synchronized.
      - Level, the inverted synchronized core reset
 
 Every path into a synchronizer's first stage and every held bus carries a
-``set_max_delay`` of one ``clk_core`` period, 1.111 ns, which is the
-specification's bound for a crossing. A receiver takes a held bus at least
+``set_max_delay`` of one ``clk_core`` period, 1.111 ns or 1.000 ns by
+speed grade, which is the specification's bound for a crossing. A receiver takes a held bus at least
 two of its own clock edges after the qualifying signal reached its
 synchronizer. The bus changes at the same sending edge as that signal and
 settles within one ``clk_core`` period, the shorter of the two periods, so
@@ -1409,7 +1410,7 @@ for both grades. It is built to the 1 GHz constraints and signed off twice
 from the same database: at 1 GHz against the 1 GHz limits, and at 900 MHz
 against the specification's limits. Only the ``clk_core`` period of mode
 ``func`` differs between the grades, with the crossing bounds of section 8
-and the longest max delay at one ``clk_core`` period. The uncertainties,
+and the longest max delay at one ``clk_core`` period in both modes. The uncertainties,
 derates, transitions, layers, IR drop, SLVT share, latency in cycles,
 throughput, outline and port budgets are the same at both grades. The port
 budgets are absolute (west 500 ps, east 560 ps, register port 5.0 ns), so
@@ -1426,11 +1427,11 @@ the tile keeps 111 ps less of each port path at 1 GHz. Scan shift stays at
      - Sign-off configuration
    * - 900 MHz
      - 1.111 ns
-     - ``constraints/func.sdc``
+     - ``constraints/func.sdc``, ``constraints/shift.sdc``
      - ``signoff/rast_tile.toml``
    * - 1 GHz
      - 1.000 ns
-     - ``constraints/func_1ghz.sdc``
+     - ``constraints/func_1ghz.sdc``, ``constraints/shift_1ghz.sdc``
      - ``signoff/rast_tile_1ghz.toml``
 
 The outline, the ten SRAMs, the pins and the register map are release
@@ -1608,11 +1609,13 @@ share of about 82,000 placed cells. The specification's limit is 28%.
    * - Total
      - 7,800 (9.5%)
 
-The first 1 GHz layout (runs/16) took 11.4% SLVT at the tree stage, about
-1,600 cells over the budget, for 20 ps on every path. The share is held
-by the specification's limit of 28%, which the layout flow and
-``make slvt-share`` check, and the cells by family are recorded in the
-run.
+Release 1.4's layout (runs/16) holds 10,132 SLVT cells, 12.08% of its
+standard cells, all from the Vt swaps after the tree: 7,922 on the lanes'
+paths, 1,730 in ``u_setup``, 258 on ``east_ready``, the counters and the
+register block's inputs, and 222 elsewhere. That is 2,332 cells over the
+budget, which the lanes' paths took at 1 GHz. The share is held by the
+specification's limit of 28%, which the layout flow and
+``make slvt-share`` check.
 
 15.5 Pipelining
 ---------------

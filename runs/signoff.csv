@@ -10,7 +10,7 @@ rast_tile,excepted_endpoints,436
 rast_tile,exceptions,45
 rast_tile,hold_slack_ns,0.007036
 rast_tile,max_delays_ns,1.111
-rast_tile,period_ns,10
+rast_tile,period_ns,1.111
 rast_tile,power_mw,86.5133
 rast_tile,setup_slack_ns,0.133266
 rast_tile,synth_cells,71903
