@@ -213,4 +213,4 @@ signoff: gds clock-report release
 # Continuous integration
 # =============================================================================
 .PHONY: ci
-ci: signoff-ci place equiv early check-layout own-checks
+ci: signoff-ci sim-four-state sim-four-state-bad place equiv early check-layout own-checks

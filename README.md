@@ -8,113 +8,109 @@ eight lanes, each of which completes the exponent, looks up exp(-E), forms
 alpha and blends front to back into its own 64x64 framebuffer SRAM. Each
 finished tile leaves east as 32 beats of eight RGBA8 pixels. A register
 port on its own clock holds the background, the saturation threshold and
-seven counters (six before release 1.3). The block is one flat level on ASAP7, clocked at 900 MHz
-(`clk_core`) and 100 MHz (`clk_reg`), and signs off to the automotive
-ten-year grade (aging derates, 90 ps and 60 ps transition limits, clock
-trunks on M6 and M7).
+seven counters. The block is one flat level on ASAP7 with `clk_reg` at
+100 MHz and two speed grades of `clk_core` from one layout: 1 GHz and
+900 MHz. It signs off to the automotive ten-year grade (aging derates,
+90 ps and 60 ps transition limits, clock trunks on M6 and M7).
 
 ![Routed layout, 246 x 123 um](runs/layout.png)
 
-The picture shows the routed layout of release 1.2 (run 14): the list
+The picture shows the routed layout of release 1.4 (run 16): the list
 buffers in the west third, the framebuffers of lanes 0 to 3 along the
-north edge and of lanes 4 to 7 along the south edge. Release 1.3 is an
-ECO on that layout; its placed cells are drawn below with the ECO's 430
-cells in red, most of them beside the counters and the register block at
-the north edge (run 15).
-
-![Placed cells of release 1.3, ECO cells in red](runs/15_eco_layout.png)
+north edge and of lanes 4 to 7 along the south edge, and the east
+interface's control beside its pins at the east edge.
 
 ## Targets and results
 
-The figures come from run 15: a clean clone of commit `5ac3eef` rebuilt
-release 1.2's layout from the frozen sources, applied the release 1.3
-ECO to it and signed both off, the ECO with the release bars, unless the
-row names another run. Slow corner is SS, 0.63 V, 100 C with 5% OCV and
-the aging derate; fast corner is FF with the clock-path aging derate. The
-last five rows are the ECO's own goals (specification, section 14.6).
+One layout, built to the 1 GHz constraints, is signed off at both grades
+(`signoff/rast_tile_1ghz.toml` and `signoff/rast_tile.toml`). The figures
+come from run 16, unless the row names another run: the record on the
+working build, and the clean-clone sign-off of commit `@COMMIT@` with the
+release bars, which gave the same figures. Slow corner is SS, 0.63 V,
+100 C with 5% OCV and the aging derate; fast corner is FF with the
+clock-path aging derate. The last rows are release 1.4's goals
+(specification, section 15.7).
 
-| Target | Specification or goal | Result | Run |
+| Target | Specification or goal | 1 GHz | 900 MHz |
 |---|---|---|---|
-| clk_core | 900 MHz (1.111 ns) | met in both modes at SS, TT and FF | runs/15 |
-| Setup slack, func, SS / TT / FF | >= 0 | +80.7 / +244.2 / +270.4 ps | runs/15 |
-| Setup slack, shift, SS / TT / FF | >= 0 | +360.5 / +544.6 / +631.1 ps | runs/15 |
-| Hold slack, both modes, SS / TT / FF | >= 0 | +20.7 / +12.2 / +6.5 ps | runs/15 |
-| Grade derates on the extracted layout | setup and hold met with them | setup +71.6 ps at SS, hold +6.6 ps at FF, derates no weaker than the grade's | own check, runs/15 |
-| Throughput, rule/measured cycles | >= 0.98 | 0.9999 (24,073 / 24,075) | bench workload, runs/15 |
-| Latency, last record west to last beat east, worst tile | <= 96 cycles | 84 cycles | bench latency, runs/15 |
-| Max transition, data / clock at SS | 90 ps / 60 ps | 84.9 ps / 52.2 ps | own check, runs/15 |
-| Clock trunks above the leaves | M6 and M7 only | 100% (clk_core 4,639 um M6, 4,536 um M7) | clock-route report, runs/15 |
-| Signal layers | M1 to M7 | M2 to M7 used, nothing on M8 and M9 | runs/15 |
-| Static IR drop per rail | <= 3% | 1.37% (8.6 mV), estimate | runs/15 |
-| SLVT share | <= 28% of cells | 7.13% | own check, runs/15 |
-| Outline | 2:1, west to east; die area <= 30,320 um2, width / height 1.99 to 2.01 | 246.24 x 123.12 um (30,317 um2, 2.000) | goals, runs/15 |
-| Starting utilization | 53% | 52.9% when the outline was set (runs/11); the same outline holds release 1.2's smaller netlist at 51.3%, open | runs/11, runs/14 |
-| Cells | planned 75,000 synthesized and 100,000 placed; ceiling 100,000 synthesized | 68,829 synthesized, 81,093 placed and routed | runs/15 |
-| Router DRC, overflow | 0, 0 | 0, 0 | runs/15 |
-| DRC and LVS | kit deck, no class beyond a stock block's | 0 judged markers, LVS clean | runs/15 |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | runs/15 |
-| Coverage, lines and branches | 90% | 100% and 100% with three reasoned exclusions | runs/15 |
-| Cells added by the ECO | <= 600 | 430 (182 removed, none moved or resized) | goals, runs/15 |
-| Nets rerouted by the ECO | <= 2,000, twice the specification's estimate | 976 | goals, runs/15 |
-| Setup slack, func, SS | >= +40 ps | +80.7 ps | goals, runs/15 |
-| Hold slack | >= +5 ps | +6.5 ps | goals, runs/15 |
-| Power on the workload | <= 86.3 mW | 85.77 mW, estimate | goals, runs/15 |
+| clk_core | 1.000 ns / 1.111 ns | met in both modes at SS, TT and FF | met in both modes at SS, TT and FF |
+| Setup slack, func, SS / TT / FF | >= 0 | +22.3 / +150.8 / +169.2 ps | +133.3 / +261.8 / +280.2 ps |
+| Setup slack, shift, SS / TT / FF | >= 0 | +279.3 / +450.3 / +522.6 ps | +390.3 / +561.3 / +633.6 ps |
+| Hold slack, both modes, SS / TT / FF | >= 0 | +20.8 / +12.7 / +7.0 ps | the same |
+| Grade derates on the extracted layout | setup and hold met with them | setup +21.0 ps at SS, hold +7.1 ps at FF | setup +132.0 ps at SS, hold +7.1 ps at FF |
+| Throughput, rule/measured cycles | >= 0.98 | 0.9998 (24,552 / 24,557) | 0.9999 (24,073 / 24,075) |
+| Latency, last record west to last beat east, worst tile | <= 96 cycles | 84 cycles | 84 cycles |
+| Max transition, data / clock at SS | 90 ps / 60 ps | 84.3 ps / 51.6 ps | the same |
+| Clock trunks above the leaves | M6 and M7 only | 100% (clk_core 5,128 um M6, 4,838 um M7) | the same |
+| Signal layers | M1 to M7 | M2 to M7 used, nothing on M8 and M9 | the same |
+| Static IR drop per rail | <= 3% | @IR@ | @IR9@ |
+| SLVT share | <= 28% of cells | 12.07% | the same |
+| Outline | 2:1, west to east; die area <= 30,320 um2, width / height 1.99 to 2.01 | 246.24 x 123.12 um (30,317 um2, 2.000) | the same |
+| Starting utilization | 53% +- 1 | 52.23% at the floorplan | the same |
+| Cells | planned 75,000 synthesized and 100,000 placed; ceiling 100,000 synthesized | 71,903 synthesized, 83,956 placed and routed | the same |
+| Router DRC, overflow | 0, 0 | 0, 0 | the same |
+| DRC and LVS | kit deck, no class beyond a stock block's | @DRC@ | the same |
+| Mutants caught | 85% of 30, 70% of 20 | @MUT@ | @MUT@ |
+| Coverage, lines and branches | 90% | @COV@ | @COV@ |
+| Setup slack, func, SS, goal | >= +20 ps at 1 GHz, >= +40 ps at 900 MHz | +22.3 ps | +133.3 ps |
+| Hold slack, goal | >= +5 ps | +7.0 ps | +7.0 ps |
+| Power on the workload, goal | <= 98.0 mW at 1 GHz, <= 90.0 mW at 900 MHz | 93.84 mW, estimate | 86.51 mW, estimate |
+| Cell area, goal | <= 13,000 um2 | 12,509 um2 | 12,509 um2 |
 
 Figures that rest on the SRAM views (typical-only Liberty with a 10% and
 aging derate, abstract LEF, 1.2 mW and 3 mW power per macro) are
-estimates.
+estimates. The 1 GHz grade's setup margin is thin: its worst path runs
+from `east_ready` to the east queue's fill count and carries a 41 ps hold
+cell on the branch that it shares with a hold path (runs/16,
+section 3.3).
 
 ## Status
 
 The RTL froze at commit `b1973d2`, and a second reading of the plan
 changed it in `7a1659b`, `6b9122e` and `761aaa4` (design review, R15 to
 R19). Release 1.2 changed it again to recover area and power (R33 to
-R39). The layout work cut the placed cells from 102,463 to 87,062 for
-release 1.0 (runs/09), and release 1.2 to 80,845 (runs/14). Release 1.3
-leaves the RTL of release 1.2 in `rtl/` and changes a copy by the patches
-in `eco/` (R40 to R43).
+R39). Release 1.3 added `REALIGN_DISCARDED` as a functional ECO (R40 to
+R43), and release 1.4 merges that change into `rtl/`, `tb/` and `model/`
+and builds a new layout for the 1 GHz grade (R44 to R47).
 
 Closed:
 
 - The RTL of every unit at full size (`LANES` = 8), the reference model and
-  the twelve-run testbench. All runs pass; the throughput ratio is 0.9999
-  and the worst-tile latency 84 cycles.
+  the twelve-run testbench. All runs pass at both grades' periods; the
+  throughput ratio is 0.9998 and the worst-tile latency 84 cycles. The
+  four-state simulator runs the whole bench to exit 0
+  (`make sim-four-state`).
 - Synthesis, floorplan, scan, power grid, placement, clock trees, routing,
   the ECO stage, GDS and the hand-off release, each a make target.
-- Releases 1.0 and 1.1 are signed off: `make signoff SIGNOFF_ARGS=--release`
-  on a clean clone gave SIGNOFF PASS with the release bars (runs 11 and
-  12).
-- Release 1.3 is signed off: the ECO on release 1.2's routed layout
-  passed `make signoff ECO_SIGNOFF_ARGS=--release` on a clean clone with
-  SIGNOFF PASS and the release bars, and every own and release check of
-  the ECO layout passed (run 15). Its goals on added cells, rerouted nets,
-  setup, hold and power are met.
-- Release 1.2 meets every limit of the specification and its power, setup
-  and hold goals. The whole sign-off on a clean clone gave SIGNOFF OPEN,
-  with 29 checks passed and only the cell-area goal open. The own checks,
-  the grade timing check, `check-handoff-sdc`, `check-pins` and
-  `compare-model` passed, and `make cell-count` failed on the open cell
-  goal (run 14). Its figures are in `runs/signoff.csv`.
+- Release 1.4 is signed off at both grades: `make signoff
+  SIGNOFF_ARGS=--release` on a clean clone gave SIGNOFF PASS with the
+  release bars for `signoff/rast_tile_1ghz.toml` and
+  `signoff/rast_tile.toml`, and every own and release check passed
+  (run 16). Its goals on setup, hold, power and cell area are met at both
+  grades, and the floorplan utilization is within the specification's
+  53% +- 1.
+- Releases 1.0, 1.1 and 1.3 were signed off with the release bars
+  (runs 11, 12 and 15).
 - The own checks on the routed netlist: scan shift through all eight
   chains, four-state reset, SLVT share, the clock-route report (every trunk
-  wire on M6 and M7), and the grade timing check on the extracted layout
-  (aging derates at SS and FF, 60 ps on every clock pin and 90 ps on every
-  other pin at SS). Each is also planted as a fault in sign-off.
+  wire on M6 and M7), the placed-design check (pin edges, utilization,
+  chain ends), and the grade timing check on the extracted layout at both
+  grades (aging derates at SS and FF, 60 ps on every clock pin and 90 ps
+  on every other pin at SS). Each is also planted as a fault in sign-off.
 
 Open:
 
-- Release 1.2 is not signed off. Two of its own goals are missed and
-  listed in `signoff/pending`: 80,845 placed standard cells against
-  78,350, and a cell area of 12,340.4 um2 against 12,200 (runs/14, section
-  5). `make cell-count` fails on the first, so `make signoff` exits
-  with an error (runs 14 and 15). The floorplan utilization of 51.3% against the starting
-  53% is listed there too, because the outline stays the one that the
-  frozen RTL filled to 52.9%, and the layout check prints it as OPEN.
+- The 1 GHz grade's setup slack of +22.3 ps leaves 2.3 ps over its goal.
+  The worst path, from `east_ready` to the east queue's fill count, carries
+  a 41 ps hold cell on a branch that it shares with a hold path (runs/16).
+- The SLVT share is 12.07%, over the 9.5% that the specification
+  budgeted before the first 1 GHz layout and under the limit of 28%
+  (specification, section 15.4).
+- Release 1.2 was not signed off: its cell and area goals stay open in its
+  record (runs/14), and release 1.4's goals replace them.
 - Three mutants survive. Two change only power (an idle framebuffer read
   enable and a lane clock gate enable), and one only an input that the
-  interface forbids (design review, R28 and R29). 2,077 of the 38,177
-  compare points between release 1.3's netlist and its RTL rest on random
-  cycles rather than a proof (runs/15; release 1.2: 2,081 of 38,075).
+  interface forbids (design review, R28 and R29). @RTLPTS@
 - About 5,000 inverters stand behind the flops' QN outputs where they feed
   logic, because the kit's scan flop has only QN and the proofs pair
   registers by value (design review, R25 and R34).
@@ -124,23 +120,20 @@ Open:
   `doc/design_review.rst`: which framebuffer half a tile uses, the new
   counter's 32-bit wrap, the checks of `east_first` that never failed
   alone, and the data register gates' enables, whose power-only mutants
-  the bench cannot see. In the four-state simulator the bench's runs end
-  in BENCH PASS but exit with 1, on an assertion of `lane.sv` that fires
-  before the bench asserts the reset; sign-off runs the bench in
-  Verilator.
-- The ECO reads the core reset at the root of its tree, which took about
-  110 ps off the room of `core_rst_n` and off the shift mode's setup
-  (runs/15, section 3); every bound still holds.
+  the bench cannot see. An unknown lane reset after the first reset
+  disables the `adjacent_slots` assertion (R47).
+- The functional ECO stage's step to a nearer copy of a net follows
+  buffers only, so release 1.3's gates read the core reset at the root of
+  its tree (shift setup -110 ps, runs/15). The stage stays for the next
+  change and is not run while `eco/` holds no patch.
 - The grade timing check extracts with the flow's own extractor, so only
   its derates, limits and pin selection are independent of the flow.
-- The Liberty models of release 1.3: the late clock to output of
-  `reg_rdata[22]` reads 2.72 ps optimistic at SS and the hold of
-  `scan_in[5]` 2.59 ps, within the comparison's 3 ps. The bounds on
-  `core_rst_n` and `scan_in` hold from the tile's clock pin, and a chip
-  that takes the two clocks as asynchronous must bound its path to
-  `core_rst_n` itself (`doc/integration.rst`, section 8.1). Release 1.0's
-  models carry one, late clock-to-output arc an output, so with them hold
-  on the tile's outputs must be timed flat.
+- The Liberty models: the bounds on `core_rst_n` and `scan_in` hold from
+  the tile's clock pin, and a chip that takes the two clocks as
+  asynchronous must bound its path to `core_rst_n` itself
+  (`doc/integration.rst`, section 8.1). Release 1.0's models carry one,
+  late clock-to-output arc an output, so with them hold on the tile's
+  outputs must be timed flat.
 
 ## Release 1.0
 
@@ -302,11 +295,12 @@ Release 1.3 is the commit that adds run 15's record
 realigns after a core reset, and takes the ID's revision to 0x02
 (interface, sections 3.3 and 6; specification, section 14). The change is
 a functional ECO on release 1.2's routed layout, so that release 1.2 still
-builds from `rtl/`, `tb/`, `model/` and its scripts:
+built from `rtl/`, `tb/`, `model/` and its scripts. At its commit:
 
 - `eco/rtl.patch`, `eco/tb.patch` and `eco/model.patch` change copies of
   the frozen sources that `make eco-src` makes under `build/eco/src`, and
-  `eco/design.json` describes the patched design.
+  `eco/design.json` describes the patched design. Release 1.4 merged the
+  patches into the sources.
 - `make eco-synth` synthesizes the patched RTL like the frozen build's
   recorded choices, `make eco-plan` (`scripts/eco_plan.py`) finds the
   registers whose logic changed and the cones to copy, and
@@ -341,14 +335,95 @@ takes a counter read's time. The GDS, the netlists, the SPEF, the Liberty
 models and the clock-route report are new, and each SDC names other
 registers as its budgets' references (`doc/integration.rst`, section 8).
 `release/1.3/` keeps the text views and manifest, and sign-off's
-`[[rebuilt]]` compares them with the views just built. Releases 1.0 to
-1.2 stay buildable from their own commits, `302be50`, `52f36b7` and
-`aeb3202`, as described for release 1.0; `make signoff` on this commit
-rebuilds release 1.2's layout too, as the ECO's start.
+`[[rebuilt]]` compared them with the views just built at its commit.
 
 Run 15 also traces release 1.2's rise of SLVT cells from 2.1% to 7.2% to
 the tree stage's SLVT pass (`scripts/vt_by_stage.py`,
 `scripts/slvt_power.py`).
+
+## Release 1.4
+
+Release 1.4 is the commit that adds run 16's record
+(`runs/16_release_1_4.rst`). It is one new layout of the tile with release
+1.3's function, outline and pins, built to a 1 GHz `clk_core` and signed
+off at 1 GHz and at 900 MHz (specification, section 15):
+
+- Release 1.3's patches are merged into `rtl/`, `tb/` and `model/`; the
+  register map and the ID (0x5241_0208) are release 1.3's. The
+  `adjacent_slots` assertion of `lane.sv` is disabled while the lane
+  reset is unknown, so the four-state simulator runs the whole bench to
+  exit 0 (R47).
+- `constraints/func.sdc` (1.111 ns) and `constraints/func_1ghz.sdc`
+  (1.000 ns) set the period of their grade and source one body,
+  `constraints/func_common.tcl`, in which the crossing bounds are one
+  `clk_core` period; the port budgets are absolute. `shift.sdc` and
+  `shift_1ghz.sdc` do the same for scan shift, which stays at 100 MHz
+  with the grade's crossing bounds. The flow builds to the 1 GHz files.
+- The layout takes SLVT cells only on the paths under the 1 GHz goal, by
+  Vt swaps and sizing after the clock tree, and places the east
+  interface's control beside its pins (specification, sections 15.4 and
+  15.6). No pipeline stage was added; the latency stays 84 cycles.
+- `make release` writes the Liberty and hand-off SDCs of both grades
+  (`rast_tile_SS_late.lib`, `rast_tile_func_SS.sdc`,
+  `rast_tile_shift_SS.sdc` and so on at 900 MHz;
+  `rast_tile_1ghz_SS_late.lib`, `rast_tile_func_1ghz_SS.sdc`,
+  `rast_tile_shift_1ghz_SS.sdc` and so on at 1 GHz). The LEF and the pin map equal release 1.3's byte for byte.
+- `make signoff` builds the layout once and signs it off with both
+  configurations, then runs the own and release checks at both grades.
+  Release 1.2's goals and `make cell-count` leave it.
+
+Path families at SS with the derates, in ps (`scripts/path_families.py`;
+release 1.3 from run 15's layout, release 1.4 from run 16's):
+
+| Family | 1.3 at 1.111 ns | 1.3 at 1.000 ns | 1.4 at 1.000 ns | 1.4 at 1.111 ns |
+|---|---|---|---|---|
+| Lane `wr_word` and the forwarded multiply | +89.8 | -21.2 | +47.4 | +158.4 |
+| Lane `px_data_n` | +102.2 | -8.8 | +70.5 | +181.5 |
+| Lane products and lookup | +80.0 | -31.0 | +54.0 | +165.0 |
+| `u_setup` products | +94.4 | -16.6 | +40.5 | +151.5 |
+| `u_setup` sign stage | +70.1 | -40.9 | +74.4 | +185.4 |
+| Event counters | +88.8 | -22.2 | +103.3 | +214.3 |
+| `east_ready` | +98.8 | -12.2 | +21.6 | +132.6 |
+| Core reset to `east_valid` | +139.7 | +28.7 | +45.9 | +156.9 |
+| Crossings | +354.1 | +243.1 | +290.5 | +401.5 |
+
+Release 1.3 (run 15) against release 1.4 (run 16):
+
+| Figure | Release 1.3 | Release 1.4 |
+|---|---|---|
+| Placed standard cells | 81,093 | 83,956 |
+| Cell area | 12,370.1 um2 | 12,508.9 um2 |
+| SLVT share | 7.13% | 12.07% |
+| Power on the workload, estimate | 85.77 mW at 900 MHz | 93.84 mW at 1 GHz, 86.51 mW at 900 MHz |
+| Setup slack, func, SS | +80.7 ps at 900 MHz | +22.3 ps at 1 GHz, +133.3 ps at 900 MHz |
+| Hold slack, FF | +6.5 ps | +7.0 ps |
+| Wire length | 399,972 um | 416,373 um |
+
+For the chip, the outline, the LEF, the pin map, the power pins, the
+interface, the register map and the cycle behaviour are release 1.3's, so
+either grade drops in without a floorplan or software change. The GDS,
+the netlists, the SPEF, the Liberty models and the clock-route report are
+new, and a chip timing the tile at 1 GHz reads the `rast_tile_1ghz_*`
+libraries and the `rast_tile_func_1ghz_*` SDCs (`doc/integration.rst`,
+section 8). `release/1.4/` keeps the text views and manifest, and
+sign-off's `[[rebuilt]]` compares them with the views just built.
+
+## Older releases
+
+Each release stays buildable from its own commit. Check the commit out on
+its own, for example with `git worktree add ../rast-1.3 5347860`, make its
+`build/` a link to an empty scratch folder, and run its command:
+
+| Release | Commit | Command | Result at the time |
+|---|---|---|---|
+| 1.0 | `302be50` | `make signoff SIGNOFF_ARGS=--release` | SIGNOFF PASS (run 11) |
+| 1.1 | `52f36b7` | `make signoff SIGNOFF_ARGS=--release` | SIGNOFF PASS (run 12) |
+| 1.2 | `aeb3202` | `make signoff` | SIGNOFF OPEN, the cell-area goal (run 14) |
+| 1.3 | `5347860` | `make -j4 signoff ECO_SIGNOFF_ARGS=--release` | ECO: SIGNOFF PASS (run 15) |
+
+`make release` alone builds a release's hand-off views. The sign-off
+command's lock check needs the lock of its time; without one it is not
+applicable.
 
 ## Test command
 
@@ -356,30 +431,33 @@ the tree stage's SLVT pass (`scripts/vt_by_stage.py`,
 make ci
 ```
 
-`.ci/run` calls it. It runs the sign-off command's lock, design, bench and
-mutant checks, synthesis and the layout flow through detailed placement,
-the equivalence proof of the placed netlist against the RTL, the early
-sign-off on the placed DEF, the placed-design check (`scripts/check_layout.py`)
-and the project's own checks (scan shift, four-state reset, SLVT share).
-It also applies the release 1.3 patches and runs the sign-off command's
-design, bench, coverage and mutant checks on the patched design
-(`make eco-signoff-ci`). It took 17.5 minutes on 4 threads on a clean
-clone of `5347860` with an empty `HOME`. The layout check prints the floorplan
-utilization as OPEN, since `signoff/pending` lists it.
+`.ci/run` calls it. It runs the sign-off command's lock check on both
+configurations and its design, bench, coverage and mutant checks on the
+1 GHz one, synthesis and the layout flow through detailed placement at
+1 GHz, the equivalence proof of the placed netlist against the RTL, the
+early sign-off of the 1 GHz configuration on the placed DEF, the
+placed-design check (`scripts/check_layout.py`), the project's own
+checks (scan shift, four-state reset, SLVT share), and the whole bench in
+the four-state simulator with its planted fault (`make sim-four-state`,
+`make sim-four-state-bad`). It took 11.2 minutes on 4 threads on a clean clone of `f3f83b5` with an empty
+`HOME`.
 
 Other targets: `make signoff` rebuilds the level from the sources to GDS
-and the release, and runs the whole sign-off, the own checks, the grade
-timing check on the extracted layout and the release's checks, then the
-same for release 1.3's ECO (`ECO_SIGNOFF_ARGS` for its sign-off)
-(`SIGNOFF_ARGS=--release` applies the release bars, and
-`SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`; the
+and the release, and runs the whole sign-off of both grades, the own
+checks, the grade timing check on the extracted layout and the release's
+checks at both grades (`SIGNOFF_ARGS=--release` applies the release bars,
+and `SIGNOFF_ARGS=--record` writes the figures to `runs/signoff.csv`; the
 command takes the two in separate runs. The sign-off runs on four cores
-whatever `THREADS` is).
-`make -j6 release` builds the hand-off views side by side beforehand;
-`make clock-report` writes the clock-route report,
-`scripts/cell_classes.py` counts the cells of each stage's DEF by purpose
-(`make cell-count` holds the final DEF to the goal of 78,350), and
-`scripts/power_groups.py` splits sign-off's workload power by cell group.
+whatever `THREADS` is). A functional ECO given as patches in `eco/` is
+signed off after it with `ECO_SIGNOFF_ARGS`; with no patch there, `make
+signoff` prints that it was not run. `make -j6 release` builds the hand-off
+views side by side beforehand; `make clock-report` writes the clock-route
+report; `make path-families` reports the worst setup slack of each path
+family at both grades; `make sim-four-state` runs the bench in the
+four-state simulator; `scripts/cell_classes.py` counts the cells of each
+stage's DEF by purpose, `scripts/vt_by_stage.py` the SLVT cells of each
+stage, and `scripts/power_groups.py` splits sign-off's workload power by
+cell group.
 
 ## Tools
 
@@ -396,11 +474,12 @@ to a scratch folder; a fresh clone makes it as a plain folder.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `rtl/exp_table.sv` is generated by `scripts/gen_exp_table.py` |
 | `tb/`, `model/` | the self-checking testbench, the SRAM models and the reference model |
-| `constraints/` | `func.sdc`, `shift.sdc` and the grade's tightening script `grade.tcl` |
+| `constraints/` | `func.sdc` and `shift.sdc` (900 MHz), `func_1ghz.sdc` and `shift_1ghz.sdc` (1 GHz), their shared bodies `func_common.tcl` and `shift_common.tcl`, and the grade's tightening script `grade.tcl` |
 | `flow/` | one Tcl script per layout stage, driven by `flow/flow.mk` |
-| `eco/` | release 1.3: the patches to the frozen RTL, bench and model, the patched design's description, and its make rules |
+| `eco/` | the functional ECO's make rules; a change's patches go here |
+| `designs/` | the 1 GHz grade's design description |
 | `tools/` | everything specific to the four design tools |
 | `scripts/` | own checks, the clock-route report, the GDS merge |
-| `signoff/` | sign-off configuration, the specification's limits, open items |
+| `signoff/` | sign-off configurations of both grades, their shared settings and the specification's limits |
 | `doc/` | specification, interface, integration notes, design review table |
 | `runs/` | run table and records |
