@@ -211,18 +211,19 @@ $(CLOCK_REPORT): $(CLOCK_ROUTED) scripts/clock_route_report.tcl
 	@mv $@.next $@
 	@cat $@
 
-# A copy of the final DEF with the longest M6 or M7 wire of the core root
-# trunk drawn again on M4 must fail the report, and name that net
+# A copy of the final DEF with the longest M6 or M7 wire of the clock tree
+# drawn again on M4 must fail the report, and name that net
 BAD_TRUNK_DEF = $(RESULTS)/cases/clock_trunk_off_layer.def
 
 clock-report-bad: $(RESULTS)/final.def
 	@mkdir -p $(dir $(BAD_TRUNK_DEF))
-	$(PYTHON) tests/cases/clock_trunk_off_layer.py $< $(BAD_TRUNK_DEF)
-	@ROUTED=$(BAD_TRUNK_DEF) REPORT=$(BAD_TRUNK_DEF).rpt $(PNR) scripts/clock_route_report.tcl \
+	$(PYTHON) tests/cases/clock_trunk_off_layer.py $< $(BAD_TRUNK_DEF) | tee $(BAD_TRUNK_DEF).case
+	@net=$$(sed -n 's/^copied a .* segment of \(\S*\) to M4 .*/\1/p' $(BAD_TRUNK_DEF).case); \
+	ROUTED=$(BAD_TRUNK_DEF) REPORT=$(BAD_TRUNK_DEF).rpt $(PNR) scripts/clock_route_report.tcl \
 	  > $(BAD_TRUNK_DEF).log 2>&1; status=$$?; \
 	grep -E '^(PASS|FAIL)' $(BAD_TRUNK_DEF).log; \
-	if [ $$status -ne 0 ] && grep -q '^FAIL .*trunk wire lie off' $(BAD_TRUNK_DEF).log && \
-	   grep -q 'clknet_0_clk_core .* on M4' $(BAD_TRUNK_DEF).rpt; then \
+	if [ $$status -ne 0 ] && [ -n "$$net" ] && grep -q '^FAIL .*trunk wire lie off' $(BAD_TRUNK_DEF).log && \
+	   grep -q " $$net .* on M4" $(BAD_TRUNK_DEF).rpt; then \
 	  echo "clock-report-bad: the trunk off M6 and M7 was caught"; \
 	else \
 	  echo "clock-report-bad: the report did not catch the trunk off M6 and M7"; exit 1; \

@@ -78,6 +78,12 @@ def liberty_files(platform, corner, flavours, macros):
     return files
 
 
+def sdc_text(path):
+    """The SDC with the shared body of its grade read in, as the timer reads it."""
+    text = open(path).read()
+    return COMMON_SOURCE.sub(lambda match: open(require_file(os.path.join(ROOT, match.group(1)))).read(), text)
+
+
 def constraint_files(modes, work, override):
     files = {}
     for mode in modes:
@@ -87,8 +93,7 @@ def constraint_files(modes, work, override):
             continue
         # Each grade's SDC sources the body that both grades
         # share, which sources the grade script, so the body is read in
-        text = open(source).read()
-        text = COMMON_SOURCE.sub(lambda match: open(require_file(os.path.join(ROOT, match.group(1)))).read(), text)
+        text = sdc_text(source)
         if len(GRADE_SOURCE.findall(text)) != 1:
             raise CheckError("%s does not source constraints/grade.tcl exactly once" % source)
         copy = os.path.join(work, "%s_override.sdc" % mode)
@@ -173,8 +178,9 @@ def main():
                 flavours.add(match.group(1))
             else:
                 macros.add(master)
+        # The driving cells are named in the body that the grades share
         for path in sdc_files.values():
-            flavours.update(match.group(1) for match in KIT_CELL.finditer(open(path).read()))
+            flavours.update(match.group(1) for match in KIT_CELL.finditer(sdc_text(path)))
         libraries = {corner: liberty_files(platform, corner, flavours, macros) for corner in CORNERS}
         print("grade_timing: %s, flavours %s, macros %s" % (
             os.path.relpath(odb, ROOT), " ".join(FLAVOURS[flavour] for flavour in sorted(flavours)),
