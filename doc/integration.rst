@@ -15,21 +15,16 @@ interface specification.
 
 The block contains eight lanes (``LANES = 8``), two ``fakeram_256x128``
 list buffers and eight ``fakeregfile_64x64`` framebuffers. Its outline is a
-246.24 x 123.12 um rectangle, long axis west to east, which the frozen
-RTL filled to 52.9% at the floorplan and release 1.2 to 51.3%. The routed
-block of release 1.2 holds 80,845 standard cells, of which synthesis made
-68,441 (runs/14).
+246.24 x 123.12 um rectangle, long axis west to east, which release 1.4's
+netlist fills to 52.2% at the floorplan. The routed block of release 1.4
+holds 83,956 standard cells, of which synthesis made 71,903 (runs/16).
 
-Release 1.3 adds one counter by a functional ECO on release 1.2's routed
-layout (section 8); it holds 81,093 placed standard cells, and its
-sign-off from a clean clone gave SIGNOFF PASS with the release bars
-(runs/15). The figures in these notes come from the layout of release
-1.2 and its whole sign-off from a clean clone (runs/14), unless another
-run is named; section 9 gives release 1.3's.
-That run gave SIGNOFF OPEN: every check passed but the goal on cell area,
-which is the release's own and not a limit of the specification.
-Releases 1.0 and 1.1 were signed off with the release bars (runs/11 and
-runs/12). Section 12 lists what stays open.
+Release 1.4 is one layout for two speed grades of ``clk_core``: 1 GHz and
+900 MHz. It is built to the 1 GHz constraints and signed off at both
+grades with the release bars from a clean clone (runs/16). Its function,
+outline, pins and register map are release 1.3's. The figures in these
+notes come from run 16 unless another run is named. Earlier releases are
+described in section 8, and section 12 lists what stays open.
 
 2 Ports and protocols
 =====================
@@ -116,7 +111,7 @@ between them is inside the block.
      - ``shift``
      - Uncertainty
    * - ``clk_core``
-     - 900 MHz (1.111 ns)
+     - 1 GHz (1.000 ns) or 900 MHz (1.111 ns), by grade
      - 100 MHz
      - Setup 33 ps, hold 8 ps
    * - ``clk_reg``
@@ -128,7 +123,8 @@ Both clocks enter at the north edge centre. ``clk_core`` must run whenever
 the counters are read. The block's clock insertion delay to its registers
 is part of the chip's clock balance, because the port budgets of section 4
 are measured from the clock's mean arrival at those registers. The
-``clk_core`` insertion delay is given below (runs/14).
+``clk_core`` insertion delay, the clock's mean arrival at the registers,
+is given below (runs/16). It is the same at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -139,13 +135,13 @@ are measured from the clock's mean arrival at those registers. The
      - TT
      - FF
    * - ``clk_core`` insertion delay at the registers
-     - 272.5 ps
-     - 197.3 ps
-     - 161.7 ps
+     - 284.0 ps
+     - 205.9 ps
+     - 169.1 ps
 
-The sign-off run measured 21.7 ps of clock skew and 8.0 ps of skew at the
-port registers. Release 1.1's insertion delay was 242.4, 174.8 and
-142.5 ps; the chip's clock balance must follow the new figures.
+The sign-off run measured 17.8 ps of clock skew and 7.7 ps of skew at the
+port registers. Release 1.3's insertion delay was 272.6 ps at SS; the
+chip's clock balance must follow the new figures.
 
 3.2 Modes
 ---------
@@ -202,7 +198,9 @@ after each reset is given in the interface specification, section 9.
 ==============
 
 The port budgets are below. They are the specification's limits, and they
-are measured from the clock's mean arrival at the block's registers.
+are measured from the clock's mean arrival at the block's registers. They
+are the same at both speed grades, so at 1 GHz the block keeps 111 ps less
+of each ``clk_core`` port path than at 900 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -240,9 +238,10 @@ safe. A weaker driver, a larger load or a longer wire must be buffered
 close to the pin or taken out of the budget outside. Inside the block,
 ``east_ready`` ends at the east FIFO's state registers and at the enable
 of the east output register's clock gate, whose clock pin lies earlier in
-the tree than the registers'. The flow's timing of the routed layout of
-release 1.2 leaves these paths 137 ps and 167 ps to spare at SS with the
-grade's derates. Every other
+the tree than the registers'. These registers and the gate sit beside the
+east pins. Sign-off of release 1.4 leaves these paths 22.3 ps and 37.2 ps
+to spare at 1 GHz at SS with the grade's derates, and 111 ps more at
+900 MHz. Every other
 functional output comes from a register, and every other functional input
 is registered at the edge.
 
@@ -309,7 +308,8 @@ The chip's grid connects to the M9 straps from above. The static IR drop
 limit of 3% per rail (18.9 mV at 0.63 V) is the block's own, measured from
 its M9 pins at the slow corner in ``func``. The drop of the chip's grid down
 to those pins adds to it and must fit the chip's share of the supply
-budget. The sign-off run gave 1.37% (8.6 mV, runs/14), an estimate because it rests
+budget. The sign-off runs gave 1.48% (9.3 mV) at 1 GHz and 1.37% (8.6 mV) at
+900 MHz (runs/16), an estimate because it rests
 on the SRAMs' assumed power (section 7).
 
 6 Scan
@@ -319,8 +319,8 @@ Scan is full. Every flop but the two of each reset synchronizer is a
 mux-scan flop, and the flops form eight chains. Chain ``n`` runs from
 ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 hold the ``clk_core``
 flops and are balanced, and chain 7 holds the ``clk_reg`` flops. The chains
-hold 12,111 flops in all: chains 0 to 4 hold 1,708 flops each, chains 5
-and 6 hold 1,707 and chain 7 holds 157 (runs/14). The clock tree stage
+hold 12,145 flops in all: chains 0 to 3 hold 1,713 flops each, chains 4
+to 6 hold 1,712 and chain 7 holds 157 (runs/16). The clock tree stage
 orders the flops of each chain by leaf clock net. The flops have inverting outputs, so a
 chain inverts its data once for each flop. ``scan_en`` also drives the test
 enable of every clock gate, so every gated flop shifts. The chip's test
@@ -341,14 +341,46 @@ ends at a macro.
 ==========
 
 ``make release`` builds the hand-off views from the routed block into
-``build/release/``, and ``make eco-release`` those of release 1.3 from the
-ECO layout into ``build/eco/release/``. The text views and
-``MANIFEST.sha256``, which holds the SHA-256 of every file of the hand-off,
-are kept in the repository, in ``release/1.3/`` for the current release
-and in ``release/1.2/``, ``release/1.1/`` and ``release/1.0/`` for the
-earlier ones. The GDS, the netlists and the SPEF
+``build/release/``. The text views and ``MANIFEST.sha256``, which holds
+the SHA-256 of every file of the hand-off, are kept in the repository, in
+``release/1.4/`` for the current release and in ``release/1.3/`` to
+``release/1.0/`` for the earlier ones. The GDS, the netlists and the SPEF
 files stay out of the repository, and the manifests identify them.
 Release 1.1 differs from release 1.0 in the Liberty models alone.
+
+Release 1.4 is a new layout with release 1.3's function, for two speed
+grades of ``clk_core``. For the chip, the outline, the LEF, the pin map,
+the power pins, the interface, the register map, the cycle behaviour and
+the port budgets are those of release 1.3; the LEF and the pin map are
+equal byte for byte, so either grade takes the tile without a floorplan
+or software change. The GDS, the netlists, the SPEF, the Liberty models
+and the clock-route report are new. Each grade has its own timing views,
+which differ in the ``clk_core`` period and in the crossing bounds of one
+period:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Grade
+     - Liberty (late and early, SS, TT, FF)
+     - SDCs (SS, TT, FF)
+   * - 1 GHz
+     - ``rast_tile_1ghz_SS_late.lib`` (library
+       ``rast_tile_1ghz_SS_late``) and so on
+     - ``rast_tile_func_1ghz_SS.sdc``, ``rast_tile_shift_1ghz_SS.sdc`` and
+       so on
+   * - 900 MHz
+     - ``rast_tile_SS_late.lib`` (library ``rast_tile_SS_late``) and so on
+     - ``rast_tile_func_SS.sdc``, ``rast_tile_shift_SS.sdc`` and so on
+
+Scan shift runs at 100 MHz at both grades, with the crossing bounds of the
+grade. Both grades share the SPEF and the netlists. A chip at 1 GHz reads the first row; one at 900 MHz the second.
+Every library has the cell ``rast_tile``. The setup arcs of ``core_rst_n``
+and ``scan_in[*]`` carry the bound of their grade (1,000 or 1,111 ps).
+A chip that timed release 1.3 replaces its Liberty, SDC and parasitic
+files and times again; its floorplan and routes to the pins stay as they
+are.
 
 Release 1.2 is a new layout of the same block: the RTL gates wide data
 registers and stores some registers inverted (specification, sections 7
@@ -425,7 +457,7 @@ The maximum transition is 90 ps on data nets and 60 ps on clock nets at
 the slow corner.
 
 The clock-route report of the sign-off layout gives the trunk wire below
-(runs/14).
+(runs/16).
 
 .. list-table::
    :header-rows: 1
@@ -437,15 +469,15 @@ The clock-route report of the sign-off layout gives the trunk wire below
      - M6 (um)
      - M7 (um)
    * - ``clk_core``
-     - 221
-     - 107.2
-     - 4,638.8
-     - 4,536.1
+     - 284
+     - 109.6
+     - 5,128.4
+     - 4,837.8
    * - ``clk_reg``
      - 2
-     - 1.2
-     - 47.5
-     - 14.7
+     - 0.8
+     - 34.8
+     - 12.3
 
 The trunk wire on M2 to M5 consists of short pieces within 3 um of the
 nets' own pins, which the report counts as the vias down to them. Its
@@ -485,9 +517,9 @@ clock tree arc of ``clk_core`` (+1.5 ps at SS).
 Each SDC holds plain SDC commands alone, with every port budget resolved
 against the register that carries the clock's mean arrival at that
 corner, so a timer reads it as it stands. Read with the hand-off netlist,
-the SPEF and the kit's Liberty, the six files reproduce the sign-off run's
-worst setup and hold slack of each mode and corner within 1 ps
-(``make check-handoff-sdc``, runs/14). The derates act only in a timer's
+the SPEF and the kit's Liberty, the twelve files reproduce the sign-off
+runs' worst setup and hold slack of each mode, corner and grade within
+1 ps (``make check-handoff-sdc``, runs/16). The derates act only in a timer's
 on-chip-variation analysis, which OpenSTA uses by default.
 
 The kit's clock gate cells (``ICG*``) carry a condition on their falling
@@ -543,27 +575,28 @@ adds the block's clock uncertainties reproduces the block's slack.
 ``make compare-model`` times every port twice at each corner, flat with
 the hand-off netlist, SPEF and SDC, and through the two libraries in a
 top that holds the tile as one instance, with the same constraints, and
-compares the worst slack of each port and clock. Model less flat slack,
-in ps, positive where the models are optimistic (runs/14):
+compares the worst slack of each port and clock, for the libraries of
+each grade. Model less flat slack, in ps, positive where the models are
+optimistic, is below (runs/16). It is the same at both grades to 0.01 ps.
 
 .. code-block:: text
 
        arc                               ports   min, ps   max, ps  largest at
-   SS  input setup                         165     -1.05     -0.32  east_ready
-   SS  input hold                          174     -1.42      2.53  scan_in[5]
-   SS  clock to output, late               292      0.63      2.72  reg_rdata[22]
-   SS  clock to output, early              292     -0.36      1.33  west_ready
-   TT  input setup                         165     -0.85     -0.10  east_ready
-   TT  input hold                          174     -1.44      2.40  scan_in[5]
-   TT  clock to output, late               292      0.39      1.21  reg_rdata[22]
-   TT  clock to output, early              292     -0.35      0.76  west_ready
-   FF  input setup                         165     -0.74     -0.02  east_ready
-   FF  input hold                          174     -1.51      1.62  scan_in[5]
-   FF  clock to output, late               292      0.37      0.98  reg_rdata[22]
-   FF  clock to output, early              292     -0.32      0.46  west_ready
-   SS  input setup, max_delay ports         10     -3.19     -0.17  scan_in[5]
-   TT  input setup, max_delay ports         10     -3.42     -0.20  scan_in[5]
-   FF  input setup, max_delay ports         10     -2.98     -0.23  scan_in[5]
+   SS  input setup                         165     -0.69     -0.46  west_data[44]
+   SS  input hold                          174     -1.23      2.14  scan_in[6]
+   SS  clock to output, late               292      1.14      2.74  east_data[23]
+   SS  clock to output, early              292     -0.46      1.15  west_ready
+   TT  input setup                         165     -0.37     -0.26  west_data[93]
+   TT  input hold                          174     -1.37      1.82  scan_in[6]
+   TT  clock to output, late               292      0.73      1.20  east_data[136]
+   TT  clock to output, early              292     -0.38      0.65  west_ready
+   FF  input setup                         165     -0.23     -0.11  west_data[93]
+   FF  input hold                          174     -1.45      1.16  scan_in[7]
+   FF  clock to output, late               292      0.63      1.02  east_data[136]
+   FF  clock to output, early              292     -0.35      0.38  west_ready
+   SS  input setup, max_delay ports         10     -2.38     -0.17  scan_in[6]
+   TT  input setup, max_delay ports         10     -2.90     -0.19  scan_in[6]
+   FF  input setup, max_delay ports         10     -2.52     -0.22  scan_in[6]
 
 Release 1.0's single-arc models gave the early clock to output up to
 +101.27 ps at SS and +44.10 ps at FF (``east_first``), and the bounded
@@ -572,50 +605,76 @@ stayed within 2.74 ps (runs/12).
 
 Every port without a bound lies within 3 ps of flat timing either way.
 The largest optimistic difference is the late clock to output of
-``reg_rdata[22]`` (+2.72 ps at SS), which was not traced further. A
+``east_data[23]`` (+2.74 ps at SS), which was not traced further. A
 Liberty pin carries the routed net behind it as one lumped load, which
 alone left a bounded port's setup arc up to 0.07 ps optimistic, so each
 of those arcs takes a guard of 0.25 ps, and none is optimistic. The hold
 arcs of the bounded ports take a guard of 1.5 ps: the scan inputs run far
 to their chains' first flops, and without it the scalar hold arc of
-``scan_in[5]`` read 4.03 ps optimistic at SS, where every other port
-stayed within 1.4 ps. The hold of ``scan_in[5]`` now reads 2.53 ps
-optimistic at SS.
+``scan_in[5]`` read 4.03 ps optimistic at SS in release 1.2, where every
+other port stayed within 1.4 ps. The hold of ``scan_in[6]`` now reads
+2.14 ps optimistic at SS.
 
 The ports that the SDC bounds by ``set_max_delay -ignore_clock_latency``,
 ``core_rst_n`` and ``scan_in[*]``, carry the bound in their setup arcs: a
 timer that checks such an arc against the clock's period finds the slack
 that the bound leaves, measured from the clock's edge at the tile's clock
-pin. The room that each bound leaves the chip's own path to the port,
-flat and through the models, at SS / TT / FF (runs/14):
+pin. The bound is one ``clk_core`` period of the grade. The room that
+each bound leaves the chip's own path to the port, flat and through the
+models, at SS / TT / FF (runs/16):
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 34 34
+   :widths: 14 14 12 30 30
 
    * - Port
      - Clock
+     - Grade
      - Flat, SS / TT / FF (ps)
      - Models, SS / TT / FF (ps)
    * - ``core_rst_n``
      - ``clk_core``
-     - 727.07 / 848.19 / 898.57
-     - 726.55 / 847.87 / 898.32
+     - 1 GHz
+     - 581.17 / 705.19 / 757.75
+     - 580.29 / 704.61 / 757.29
+   * - ``core_rst_n``
+     - ``clk_core``
+     - 900 MHz
+     - 692.17 / 816.19 / 868.75
+     - 691.29 / 815.61 / 868.29
    * - ``core_rst_n``
      - ``clk_reg``
-     - 922.96 / 982.68 / 1,012.86
-     - 922.79 / 982.47 / 1,012.64
-   * - ``scan_in[0]`` to ``[6]``
+     - 1 GHz
+     - 760.53 / 835.00 / 868.13
+     - 760.35 / 834.82 / 867.91
+   * - ``core_rst_n``
+     - ``clk_reg``
+     - 900 MHz
+     - 871.53 / 946.00 / 979.13
+     - 871.35 / 945.82 / 978.91
+   * - ``scan_in[0]`` to ``[6]``, the least
      - ``clk_core``
-     - 894.65 / 969.52 / 1,004.02 at the least (``scan_in[0]``)
-     - 894.44 / 969.29 / 1,003.78 at the least
+     - 1 GHz
+     - 817.78 / 880.73 / 909.80
+     - 817.56 / 880.50 / 909.56
+   * - ``scan_in[0]`` to ``[6]``, the least
+     - ``clk_core``
+     - 900 MHz
+     - 928.78 / 991.73 / 1,020.79
+     - 928.56 / 991.50 / 1,020.56
    * - ``scan_in[7]``
      - ``clk_reg``
-     - 1,024.70 / 1,051.95 / 1,065.82
-     - 1,024.49 / 1,051.72 / 1,065.58
+     - 1 GHz
+     - 918.24 / 944.10 / 957.19
+     - 918.03 / 943.87 / 956.95
+   * - ``scan_in[7]``
+     - ``clk_reg``
+     - 900 MHz
+     - 1,029.24 / 1,055.10 / 1,068.19
+     - 1,029.03 / 1,054.87 / 1,067.95
 
-Each bound is 1,111 ps. The models' room is the smaller at every port and
-corner, by 0.17 to 3.42 ps.
+The models' room is the smaller at every port and corner, by 0.17 to
+2.90 ps.
 
 Three things remain for the chip to constrain itself:
 
@@ -625,15 +684,13 @@ Three things remain for the chip to constrain itself:
   that launches ``core_rst_n`` or ``scan_in`` is clocked no earlier than
   the tile's clock pin. Where it is clocked earlier, the chip must bound
   the path to the port itself.
-* The ``clk_reg`` arcs of ``core_rst_n`` and ``scan_in[7]`` (about 8.7 ns
-  of setup at SS) carry the 1,111 ps bound against ``clk_reg``'s 10 ns
-  period. A chip that takes ``clk_core`` and ``clk_reg`` as asynchronous
-  does not time these arcs, and must bound its own path from the
-  ``clk_core`` register that drives ``core_rst_n`` with
-  ``set_max_delay -ignore_clock_latency`` of the room above (922.8 ps at
-  SS, 982.5 ps at TT, 1,012.6 ps at FF; release 1.1 left 1,007.2, 1,042.9
-  and 1,058.3 ps). The port's input delay of at most 150 ps (section 3.3)
-  already meets it.
+* The ``clk_reg`` arcs of ``core_rst_n`` and ``scan_in[7]`` carry the
+  bound of the grade against ``clk_reg``'s 10 ns period. A chip that takes
+  ``clk_core`` and ``clk_reg`` as asynchronous does not time these arcs,
+  and must bound its own path from the ``clk_core`` register that drives
+  ``core_rst_n`` with ``set_max_delay -ignore_clock_latency`` of the room
+  above (at SS 760.4 ps at 1 GHz and 871.4 ps at 900 MHz). The port's
+  input delay of at most 150 ps (section 3.3) already meets it.
 * The arcs carry the derates, so the tile's instances take a cell derate
   of 1.0 (section 8.2), and the chip's clock uncertainties are added to
   them as the block's are.
@@ -662,9 +719,8 @@ in the same way.
 9 Results
 =========
 
-The sign-off figures of release 1.3 are below (runs/15), with release
-1.2's in brackets (runs/14). Slack is the worst over both modes unless a
-mode is named.
+The sign-off figures of release 1.4 at both grades are below (runs/16).
+Slack is in ps at SS, TT and FF; hold is the same at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -674,27 +730,36 @@ mode is named.
      - SS
      - TT
      - FF
-   * - Setup slack, ``func``
-     - +80.7 ps (+80.9)
-     - +244.2 ps (+245.0)
-     - +270.4 ps (+270.7)
-   * - Setup slack, ``shift``
-     - +360.5 ps (+470.9)
-     - +544.6 ps (+619.7)
-     - +631.1 ps (+688.0)
+   * - Setup slack, ``func``, 1 GHz
+     - +22.3
+     - +150.8
+     - +169.2
+   * - Setup slack, ``func``, 900 MHz
+     - +133.3
+     - +261.8
+     - +280.2
+   * - Setup slack, ``shift``, 1 GHz bounds
+     - +279.3
+     - +450.3
+     - +522.6
+   * - Setup slack, ``shift``, 900 MHz bounds
+     - +390.3
+     - +561.3
+     - +633.6
    * - Hold slack
-     - +20.7 ps (+20.7)
-     - +12.2 ps (+12.2)
-     - +6.5 ps (+6.5)
+     - +20.8
+     - +12.7
+     - +7.0
 
 The block's own timing check of the grade on the extracted layout gave
-+71.6 ps of setup slack at SS and +6.6 ps of hold slack at FF, with a worst
-clock transition of 52.2 ps and a worst data transition of 84.9 ps at SS
-(runs/15). The power on the bench's sustained workload is 85.8 mW, of which
-59.1 mW is in the SRAMs, an estimate (section 7), as in release 1.2;
-release 1.1 drew 89.3 mW. The throughput is 0.9999
-of the rule, and a tile's last beat leaves 84 cycles after its last record
-is accepted, against a limit of 96.
++21.0 ps of setup slack at 1 GHz and +132.0 ps at 900 MHz at SS, and
++7.1 ps of hold slack at FF, with a worst clock transition of 51.6 ps and
+a worst data transition of 84.3 ps at SS. The power on the bench's
+sustained workload is 93.8 mW at 1 GHz and 86.5 mW at 900 MHz, of which
+63.7 and 59.1 mW are in the SRAMs, an estimate (section 7); release 1.3
+drew 85.8 mW at 900 MHz. The throughput is 0.9998 of the rule at 1 GHz
+and 0.9999 at 900 MHz, and a tile's last beat leaves 84 cycles after its
+last record is accepted at both grades, against a limit of 96.
 
 10 Bringing the tile up
 =======================
@@ -750,14 +815,12 @@ The block has the known misses and open items below.
 
    * - Item
      - Reason
-   * - Release 1.2 misses two of its own goals
-     - It holds 80,845 placed standard cells against the goal of 78,350,
-       and 12,340.4 um2 of cells against 12,200 (runs/14). Neither is a limit
-       of the specification, and the chip sees neither.
-   * - The floorplan utilization is 51.3%
-     - The outline stays the one that the frozen RTL filled to 52.9% of
-       the specification's starting 53%, and release 1.2's smaller netlist
-       fills less of it (runs/14).
+   * - The 1 GHz grade's setup margin is 2.3 ps over its goal
+     - Sign-off reads +22.3 ps at SS against the goal of +20 ps. The worst
+       path runs from ``east_ready`` to the east queue's fill count and
+       carries a 41 ps hold cell on a branch that it shares with a hold
+       path (runs/16). The chip's own ``east_ready`` path must keep to its
+       560 ps budget.
    * - About 5,000 inverters stand behind the flops' QN outputs
      - The kit's scan flop has only a QN output, and the proofs pair
        registers by value. Registers that copy one another alternate in
@@ -771,14 +834,14 @@ The block has the known misses and open items below.
      - A stuck framebuffer read enable and a stuck lane clock-gate enable
        change the power alone, and no port shows them. A counter-read state
        bit differs only when ``reg_req`` falls before ``reg_ack``, which the
-       interface forbids (runs/14, design review R28, R29 and R39).
-   * - 2,081 of the 38,075 compare points between the final netlist and
+       interface forbids (runs/16, design review R28, R29 and R39).
+   * - 2,089 of the 38,177 compare points between the final netlist and
        the RTL rest on random cycles
      - The equivalence check settled them by 20,000 random cycles, not by
-       a proof (runs/14).
+       a proof (runs/16).
    * - The crossing check took the two crossings of kind ``other`` from
        ``core_rst_n`` as listed
-     - It did not verify them, and it searched ``func`` alone (runs/14).
+     - It did not verify them, and it searched ``func`` alone (runs/16).
    * - Behaviour after a core reset is shown only in part
      - The testbench cannot see which framebuffer half the first tile after
        a core reset uses, and shows it only through the image. In release
@@ -786,16 +849,17 @@ The block has the known misses and open items below.
        because they count only in RECORDS_ACCEPTED; release 1.3 counts
        them in REALIGN_DISCARDED, whose 32-bit wrap the bench does not
        reach.
-   * - The Liberty models differ from flat timing by up to 2.72 ps
-     - The late clock to output of ``reg_rdata[22]`` reads 2.72 ps
-       optimistic at SS and the hold of ``scan_in[5]``, with its guard,
-       2.53 ps in release 1.2 and 2.59 ps in release 1.3, within the 3 ps
-       of the model comparison (section 8.1, runs/14, runs/15).
-   * - Release 1.3 reads the core reset at the root of its tree
-     - The ECO's new gates load the output of the reset's test-mode
-       multiplexer, which takes about 110 ps off the room of
-       ``core_rst_n`` and off the setup slack of ``shift`` (section 8,
-       runs/15). Every bound still holds.
+   * - The Liberty models differ from flat timing by up to 2.74 ps
+     - The late clock to output of ``east_data[23]`` reads 2.74 ps
+       optimistic at SS and the hold of ``scan_in[6]``, with its guard,
+       2.14 ps, within the 3 ps of the model comparison, at both grades
+       (section 8.1, runs/16).
+   * - Release 1.3 read the core reset at the root of its tree
+     - Its ECO's new gates loaded the output of the reset's test-mode
+       multiplexer, which took about 110 ps off the room of ``core_rst_n``
+       and off the setup slack of ``shift`` (runs/15). Release 1.4 is a
+       new layout of the merged RTL and does not carry this. The ECO
+       stage's step to a nearer copy of a net still follows buffers only.
    * - The bounds on ``core_rst_n`` and ``scan_in`` hold from the tile's
        clock pin
      - They are carried for a launching register clocked no earlier than

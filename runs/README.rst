@@ -160,7 +160,36 @@ cells mean that the stage did not produce the figure.
      - 0
      - 0
      - 12,370
+   * - 16 first 1 GHz layout, few-cell repairs
+     - ``d7c2020``
+     - tree stage
+     - -123.0
+     - -20,177
+     - -51.2
+     -
+     -
+     - 12,145
+   * - 16 second 1 GHz layout, 40 x 40 um east box
+     - ``5956a1e``
+     - routed; sign-off slack, electrical, power at 1 GHz
+     - +29.1
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 12,582
+   * - 16 release 1.4, the 1 GHz speed grade (1 GHz figures)
+     - ``b38b4d6``, ``986d7fa``
+     - sign-off of both grades with the release bars, PASS at both grades
+     - +22.3
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 12,509
 
-The layout picture ``layout.png`` shows the routed layout of run 14, and
-``15_eco_layout.png`` the placed cells of run 15's ECO layout with the
-cells that the ECO added in red.
+The layout picture ``layout.png`` shows the routed layout of run 16,
+release 1.4, and ``15_eco_layout.png`` the placed cells of run 15's ECO
+layout with the cells that the ECO added in red. The first and second
+rows of run 16 are layouts that the record describes; their WNS is the
+flow's at the tree stage and sign-off's at 1 GHz.

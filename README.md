@@ -24,9 +24,10 @@ interface's control beside its pins at the east edge.
 
 One layout, built to the 1 GHz constraints, is signed off at both grades
 (`signoff/rast_tile_1ghz.toml` and `signoff/rast_tile.toml`). The figures
-come from run 16, unless the row names another run: the record on the
-working build, and the clean-clone sign-off of commit `@COMMIT@` with the
-release bars, which gave the same figures. Slow corner is SS, 0.63 V,
+come from run 16: a clean clone of commit `b38b4d6` built the layout, the
+views and the release, and a clone of `986d7fa` with that build ran the
+sign-off of both configurations with the release bars and every own and
+release check (`runs/16_release_1_4.rst`, section 1). Slow corner is SS, 0.63 V,
 100 C with 5% OCV and the aging derate; fast corner is FF with the
 clock-path aging derate. The last rows are release 1.4's goals
 (specification, section 15.7).
@@ -43,15 +44,15 @@ clock-path aging derate. The last rows are release 1.4's goals
 | Max transition, data / clock at SS | 90 ps / 60 ps | 84.3 ps / 51.6 ps | the same |
 | Clock trunks above the leaves | M6 and M7 only | 100% (clk_core 5,128 um M6, 4,838 um M7) | the same |
 | Signal layers | M1 to M7 | M2 to M7 used, nothing on M8 and M9 | the same |
-| Static IR drop per rail | <= 3% | @IR@ | @IR9@ |
+| Static IR drop per rail | <= 3% | 1.48% (9.3 mV), estimate | 1.37% (8.6 mV), estimate |
 | SLVT share | <= 28% of cells | 12.07% | the same |
 | Outline | 2:1, west to east; die area <= 30,320 um2, width / height 1.99 to 2.01 | 246.24 x 123.12 um (30,317 um2, 2.000) | the same |
 | Starting utilization | 53% +- 1 | 52.23% at the floorplan | the same |
 | Cells | planned 75,000 synthesized and 100,000 placed; ceiling 100,000 synthesized | 71,903 synthesized, 83,956 placed and routed | the same |
 | Router DRC, overflow | 0, 0 | 0, 0 | the same |
-| DRC and LVS | kit deck, no class beyond a stock block's | @DRC@ | the same |
-| Mutants caught | 85% of 30, 70% of 20 | @MUT@ | @MUT@ |
-| Coverage, lines and branches | 90% | @COV@ | @COV@ |
+| DRC and LVS | kit deck, no class beyond a stock block's | 0 judged markers, LVS clean | the same |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| Coverage, lines and branches | 90% | 100% and 99.84% (635 of 636 branches) | 100% and 100% |
 | Setup slack, func, SS, goal | >= +20 ps at 1 GHz, >= +40 ps at 900 MHz | +22.3 ps | +133.3 ps |
 | Hold slack, goal | >= +5 ps | +7.0 ps | +7.0 ps |
 | Power on the workload, goal | <= 98.0 mW at 1 GHz, <= 90.0 mW at 900 MHz | 93.84 mW, estimate | 86.51 mW, estimate |
@@ -82,13 +83,12 @@ Closed:
   (`make sim-four-state`).
 - Synthesis, floorplan, scan, power grid, placement, clock trees, routing,
   the ECO stage, GDS and the hand-off release, each a make target.
-- Release 1.4 is signed off at both grades: `make signoff
-  SIGNOFF_ARGS=--release` on a clean clone gave SIGNOFF PASS with the
-  release bars for `signoff/rast_tile_1ghz.toml` and
-  `signoff/rast_tile.toml`, and every own and release check passed
-  (run 16). Its goals on setup, hold, power and cell area are met at both
-  grades, and the floorplan utilization is within the specification's
-  53% +- 1.
+- Release 1.4 is signed off at both grades: the sign-off of
+  `signoff/rast_tile_1ghz.toml` and `signoff/rast_tile.toml` with the
+  release bars gave SIGNOFF PASS, and every own and release check passed,
+  on the layout and release that a clean clone built (run 16). Its goals
+  on setup, hold, power and cell area are met at both grades, and the
+  floorplan utilization is within the specification's 53% +- 1.
 - Releases 1.0, 1.1 and 1.3 were signed off with the release bars
   (runs 11, 12 and 15).
 - The own checks on the routed netlist: scan shift through all eight
@@ -100,6 +100,12 @@ Closed:
 
 Open:
 
+- No single `make signoff SIGNOFF_ARGS=--release` ran from one clean clone
+  to SIGNOFF PASS at both grades. The clean clone of `b38b4d6` failed its
+  faults check on two faults of the project's own check and test case,
+  fixed in `986d7fa`, which changes no input of the layout or release; the
+  passing sign-offs ran on a clone of `986d7fa` with the first clone's
+  build (runs/16, section 1).
 - The 1 GHz grade's setup slack of +22.3 ps leaves 2.3 ps over its goal.
   The worst path, from `east_ready` to the east queue's fill count, carries
   a 41 ps hold cell on a branch that it shares with a hold path (runs/16).
@@ -110,7 +116,9 @@ Open:
   record (runs/14), and release 1.4's goals replace them.
 - Three mutants survive. Two change only power (an idle framebuffer read
   enable and a lane clock gate enable), and one only an input that the
-  interface forbids (design review, R28 and R29). @RTLPTS@
+  interface forbids (design review, R28 and R29). 2,089 of the
+  38,177 compare points between release 1.4's netlist and its RTL rest on
+  random cycles rather than a proof (runs/16).
 - About 5,000 inverters stand behind the flops' QN outputs where they feed
   logic, because the kit's scan flop has only QN and the proofs pair
   registers by value (design review, R25 and R34).
