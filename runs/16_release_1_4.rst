@@ -106,8 +106,7 @@ left out, 900 MHz first:
    PASS  record       20 of 20 items passed, 0 s
    SIGNOFF PASS rast_tile: 30 passed; not applicable: lock, frozen, antenna, levels
 
-And at 1 GHz, up to the checks that were still running when this record
-was written (faults and record):
+And at 1 GHz:
 
 .. code-block:: text
 
@@ -143,6 +142,9 @@ was written (faults and record):
    PASS  mutants      2 of 2 items passed, 2452 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        9 of 9 items passed, 0 s
+   PASS  faults       8 of 8 items passed, 1010 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS rast_tile_1ghz: 30 passed; not applicable: lock, frozen, antenna, levels
 
 The own and release checks of ``make signoff`` on the same clone. The
 1 GHz hand-off SDCs were read back against the 1 GHz sign-off of the

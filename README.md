@@ -447,8 +447,8 @@ early sign-off of the 1 GHz configuration on the placed DEF, the
 placed-design check (`scripts/check_layout.py`), the project's own
 checks (scan shift, four-state reset, SLVT share), and the whole bench in
 the four-state simulator with its planted fault (`make sim-four-state`,
-`make sim-four-state-bad`). It took 11.2 minutes on 4 threads on a clean clone of `f3f83b5` with an empty
-`HOME`.
+`make sim-four-state-bad`). It took 12.1 minutes on 4 threads on a clean clone of `986d7fa` with an
+empty `HOME`.
 
 Other targets: `make signoff` rebuilds the level from the sources to GDS
 and the release, and runs the whole sign-off of both grades, the own
