@@ -1681,3 +1681,322 @@ listed while it is missed.
 Release 1.3 draws 85.77 mW at 900 MHz, or 95.3 mW scaled to 1 GHz. The
 rest of the 1 GHz goal is for faster cells and any added registers. The
 900 MHz power goal is the 1 GHz goal scaled to 900 MHz.
+
+16 Spare cells and the revision field
+=====================================
+
+The layout carries spare logic, so that a later change of function can be
+made in the metal and via layers alone, with every cell where it was. The
+function, the register map, the ID (0x5241_0208), the outline, the pins
+and the constraints of both grades are those of release 1.4. The figures
+below were derived from release 1.4's floorplan and placement by running
+the spare stage of the flow (``flow/spares.tcl``) on release 1.4's global
+placement, and from the Liberty views of the kit at SS with the derates of
+section 12.
+
+16.1 Class of change
+--------------------
+
+The spares serve one class of change:
+
+* up to 8 flops and 60 gates within 20 um of one control unit
+  (``tile_ctrl``, ``perf_counters``, ``reg_block``, ``east_if`` or
+  ``west_if``), or
+* up to 30 gates spread over the lanes and ``u_setup``, on paths that can
+  take a gate (16.4).
+
+The four clusters of a control unit hold 8 flops and 104 gates, and the
+grid clusters within 20 um of the unit add more. A larger change is an
+all-layer ECO. Release 1.3's counter (section 14) was 34 flops and about
+400 cells, so a change of that size is made as release 1.3's was, with
+the cells placed and the layers rebuilt.
+
+16.2 Cluster
+------------
+
+Every cluster holds the cells below, all at x1 drive or more, since the
+flow bars fractional drives and metal cannot resize a cell. Clusters at
+the control units add the SLVT twins for paths that an LVT gate would
+leave short.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 8 48
+
+   * - Kind
+     - Cell
+     - Count
+     - Serves
+   * - ``flop``
+     - SDFHx1_ASAP7_75t_L
+     - 2
+     - A new state bit or a retimed signal (16.5)
+   * - ``nand2``
+     - NAND2x1_ASAP7_75t_L
+     - 4
+     - Gating, decode terms
+   * - ``nor2``
+     - NOR2x1_ASAP7_75t_L
+     - 4
+     - Gating, clears
+   * - ``aoi22``
+     - AOI22x1_ASAP7_75t_L
+     - 2
+     - Two-way select, inverted
+   * - ``oai22``
+     - OAI22x1_ASAP7_75t_L
+     - 2
+     - Two-term enables, inverted
+   * - ``xor2``
+     - XOR2x2_ASAP7_75t_L
+     - 2
+     - Polarity fixes, compares, counter bits
+   * - ``ao22``
+     - AO22x1_ASAP7_75t_L
+     - 2
+     - Two-way select
+   * - ``inv``
+     - INVx2_ASAP7_75t_L
+     - 3
+     - Polarity, the flops' QN
+   * - ``buf``
+     - BUFx4_ASAP7_75t_L
+     - 2
+     - A long or heavily loaded new net
+   * - ``hold``
+     - HB2xp67_ASAP7_75t_L, HB4xp67_ASAP7_75t_L
+     - 2
+     - A hold miss that a change creates; the delay cells of the flow's own
+       hold repair
+   * - ``tielo``, ``tiehi``
+     - TIELOx1_ASAP7_75t_L, TIEHIx1_ASAP7_75t_L
+     - 2
+     - The cluster's constants
+   * - ``nand2_slvt``, ``nor2_slvt``, ``inv_slvt``
+     - NAND2x1, NOR2x1, INVx2 (SLVT)
+     - 3
+     - Control units only
+
+There is no spare clock gate. A gate hung under a leaf in metal would
+delay its flops' clock by about 16 ps at FF, against the hold goal of
++5 ps, and the base's hold repair could not allow for it.
+
+Every gate input is tied to a tie cell of its own cluster (the inputs of
+NAND2, AOI22 and AO22 gates to the tie-high, all others to the tie-low),
+and every gate output is left open. The gates, the ties and the tie nets
+are dont_touch. The flops are not, since the clock tree builder must
+connect them.
+
+16.3 Grid and stock
+-------------------
+
+A grid cluster stands in every 20 um square of the core, counted from the
+core's lower-left corner, whose area is at least half covered by rows.
+It is placed in the free sites nearest the square's middle. Squares
+mostly taken by a macro and its halo get none. Each control unit gets four
+clusters, at the middle of each quarter of its placed cells, found by
+halving the longer side of their spread twice. The ``reg_block``
+clusters' flops are on ``clk_reg``.
+
+The table below gives the stock on release 1.4's floorplan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 44
+
+   * - Figure
+     - Value
+   * - Grid clusters (27 cells each)
+     - 60
+   * - Control unit clusters (30 cells each)
+     - 20
+   * - Spare cells
+     - 2,220 (160 flops, 1,900 gates, 160 ties)
+   * - Spare cell area
+     - 263.6 um2
+   * - Leakage (estimate)
+     - 1.6 uW at TT, 14.7 uW at SS
+   * - Worst distance from a cell to a cluster
+     - 24.8 um (``u_east_if``, east edge); 99% within 19.3 um
+   * - Placed density at placement
+     - 54.78% before, about 55.65% with the spares
+   * - Floorplan utilization
+     - 52.23%, unchanged
+
+The distance is the Manhattan distance from a cell's centre to the middle
+of the nearest cluster, measured on release 1.4's placement. The
+placed-design check holds it to 27 um. A NAND2x1 reaches the transition
+limit of 90 ps at SS at about 31 um of wire, so every cell is within a
+spare gate's reach with room for the detours of routing. The spare flops'
+clock pins add about 0.25 mW at 1 GHz to the clock power (estimate from
+release 1.1's register and clock power per flop), against the margins of
+4.2 mW and 3.5 mW to the power goals.
+
+16.4 Delay of one spare gate
+----------------------------
+
+One NAND2x1 with 22 um of wire into a flop's D takes 45.9 ps at SS with
+the derates, its wire about 3 ps, and the slower transition at D adds
+5.8 ps of setup time, about 55 ps in all. The SLVT twin takes 39.0 ps, or
+about 48 ps in all. A path can take one spare gate where its slack is at
+least that plus the goal: 75 ps at 1 GHz (68 ps with an SLVT twin) and
+95 ps at 900 MHz.
+
+The worst slack of each family on release 1.4 (runs/16, section 4) is
+below. These timing figures rest in part on the SRAMs' typical-only views
+and are estimates where a path starts or ends at an SRAM.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Family
+     - 1 GHz, ps
+     - Takes one
+     - 900 MHz, ps
+     - Takes one
+   * - Lane ``wr_word`` and the forwarded multiply
+     - +47.4
+     - No
+     - +158.4
+     - Yes
+   * - Lane ``px_data_n``
+     - +70.5
+     - No
+     - +181.5
+     - Yes
+   * - Lane products and lookup
+     - +54.0
+     - No
+     - +165.0
+     - Yes
+   * - ``u_setup`` products
+     - +40.5
+     - No
+     - +151.5
+     - Yes
+   * - ``u_setup`` sign stage
+     - +74.4
+     - No
+     - +185.4
+     - Yes
+   * - Event counters
+     - +103.3
+     - Yes
+     - +214.3
+     - Yes
+   * - Broadcasts and saturation reduction
+     - +259.0
+     - Yes
+     - +370.0
+     - Yes
+   * - SRAM reads (estimate)
+     - +611.0
+     - Yes
+     - +722.0
+     - Yes
+   * - West inputs
+     - +123.8
+     - Yes
+     - +234.8
+     - Yes
+   * - ``west_ready``
+     - +68.1
+     - SLVT twin
+     - +179.1
+     - Yes
+   * - ``east_ready``
+     - +21.6
+     - No
+     - +132.6
+     - Yes
+   * - East outputs and the core reset
+     - +45.9
+     - No
+     - +156.9
+     - Yes
+   * - Crossings and the register port
+     - +290.5
+     - Yes
+     - +401.5
+     - Yes
+
+At 900 MHz every family can take one spare gate. At 1 GHz the lanes'
+loop, products and pixel paths, ``u_setup``'s products and sign stage,
+``east_ready`` and the east outputs cannot, so a change on those paths at
+1 GHz is an all-layer ECO. The table is read again on the base's own
+layout (runs/17).
+
+16.5 Spare flops
+----------------
+
+The spare flops are scan flops in the chains. D is on the cluster's
+tie-low, SE on ``scan_en``, and SI and QN are links of a chain. Each is
+connected to its domain's clock before the tree is built (``clk_reg`` at
+the register block, ``clk_core`` elsewhere), never to a gated clock, so
+the tree builder puts it on the leaf of its neighbouring flops. The
+stitcher takes the spares with the other flops, so that chains 0 to 6
+stay within one flop of each other and the eight ``clk_reg`` spares join
+chain 7. The base's hold repair covers their links.
+
+16.6 Revision field
+-------------------
+
+The ID's revision byte ([15:8]) comes from eight programmable bit cells
+in ``rtl/revision_field.sv``, instantiated in ``reg_block`` as
+``u_revision``. Each bit is a tie-high and a tie-low cell. The tie of the
+bit's value drives the net that the read multiplexer reads, and the other
+drives a stub net that nothing reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Name
+   * - Bit cells
+     - ``u_reg_block.u_revision.g_bit[k].u_bit``, k = 0 to 7
+   * - Ties
+     - ``...u_bit.u_tie_high`` (TIEHIx1), ``...u_bit.u_tie_low`` (TIELOx1)
+   * - Nets
+     - ``...u_bit.tie_high``, ``...u_bit.tie_low``
+
+All 16 ties and their nets are dont_touch in synthesis and in the layout,
+and the tie sharing of the placement stage skips dont_touch ties. The
+spare stage places them beside the read multiplexer in ``reg_block`` at
+the north edge. The base reads revision 0x02: bit 1 on its tie-high, all
+other bits on their tie-lows. Revision 0x03 moves the read multiplexer's
+pin of bit 0 from ``g_bit[0].u_bit.tie_low`` to ``g_bit[0].u_bit.tie_high``,
+in metal and vias alone.
+
+16.7 Metal-only changes
+-----------------------
+
+A change made on this base keeps every cell, tap and fill cell in its
+place and orientation, so the base layers (the devices and the cells'
+own M1 shapes) do not change. Signal wiring on M1 to M7 and the vias up
+to V7 may change. The supply grid on M8 and M9 and the pins do not.
+Sign-off judges such a change with ``[frozen]`` and
+``keep = ["base_layers", "pins", "outline"]`` against this base.
+
+Spares are found by name: ``spare_<cluster>_<kind>_<index>``, where the
+cluster is ``g00`` to ``g59`` on the grid or a control unit's name with
+0 to 3 (``reg_block2``, say), and the kind is that of the table in 16.2.
+A used gate has its inputs moved from the tie nets to the new nets and its
+output joined to its loads. A used flop keeps its clock, SE and SI; its D
+moves from the tie-low to the new next-state net, and the new loads join
+its QN, which remains the next flop's SI, through a spare inverter where
+the true polarity is needed. The scan chains keep their order and
+lengths, and the changed layout is checked by the scan shift simulation
+again.
+
+16.8 Goals
+----------
+
+The goals are those of section 15.7 at both grades, with the cell area of
+13,000 um2 counted with the spares. The SLVT share stays under the
+specification's limit of 28% and is reported against the budget of
+section 15.4. Release 1.4's ``east_ready`` path to ``u_east_if.fill_q``
+carries a hold cell of 40.9 ps on a branch that it shares with a short
+path to a register beside it. In the base, hold repair acts on the short
+path's own branch, which gives the ``east_ready`` path about 40 ps back.
