@@ -60,8 +60,13 @@ set_design_rules -same_polarity
 read_rtl -top $top {*}$rtl_files
 link_design $top
 
-# Instantiated clock gates stay as written
+# Instantiated clock gates stay as written, and so do the revision field's
+# tie cells with their nets: a metal change moves the read multiplexer's pins
+# between the two ties of a bit, so neither tie may be swept or shared, and
+# the revision's value may not be folded into the logic that reads it.
 set_dont_touch [get_cells -hierarchical *u_icg]
+set_dont_touch [get_cells -hierarchical *u_revision.g_bit*.u_bit.u_tie_*]
+set_dont_touch [get_nets  -hierarchical *u_revision.g_bit*.u_bit.*]
 
 # =============================================================================
 # Constraints
