@@ -115,8 +115,9 @@ $(SIM_DIR)/runs.txt: design.json
 	@test -n "$(BENCH_TOP)" || { echo "sim: design.json names no testbench"; exit 1; }
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
 
-# The kit ships no Verilog model of its clock gate. This one latches the
-# enable while the clock is low, as the cell does.
+# The kit ships no Verilog model of its clock gate or its tie cells. The
+# clock gate latches the enable while the clock is low, as the cell does; the
+# ties drive their constants (the revision field instantiates them).
 define clock_gate_model
 module ICGx1_ASAP7_75t_L (
   input  logic CLK,
@@ -129,6 +130,16 @@ module ICGx1_ASAP7_75t_L (
     if (!CLK) enable_latch = ENA | SE;
   end
   assign GCLK = CLK & enable_latch;
+endmodule
+module TIEHIx1_ASAP7_75t_L (
+  output logic H
+);
+  assign H = 1'b1;
+endmodule
+module TIELOx1_ASAP7_75t_L (
+  output logic L
+);
+  assign L = 1'b0;
 endmodule
 endef
 export clock_gate_model
