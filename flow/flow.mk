@@ -15,12 +15,13 @@ FLOW_LOGS    = $(RESULTS)/logs
 FLOW_COMMON  = flow/common.tcl
 CONSTRAINTS  = $(SDC) $(SHIFT_SDC) $(wildcard constraints/*.tcl)
 
-.PHONY: floorplan scan pdn gpl stitch place picture check-layout check-layout-bad FORCE
+.PHONY: floorplan scan pdn gpl spares stitch place picture check-layout check-layout-final check-layout-bad FORCE
 
 floorplan: $(RESULTS)/1_floorplan.odb
 scan:      $(RESULTS)/2_scan.odb
 pdn:       $(RESULTS)/3_pdn.odb
 gpl:       $(RESULTS)/4_global_place.odb
+spares:    $(RESULTS)/4_spares.odb
 stitch:    $(RESULTS)/5_stitch.odb
 place:     $(RESULTS)/6_place.odb
 
@@ -72,7 +73,12 @@ $(RESULTS)/4_global_place.stamp: flow/global_place.tcl $(FLOW_COMMON) $(RESULTS)
 $(RESULTS)/4_global_place.odb: $(RESULTS)/4_global_place.stamp
 	$(call run_stage,4_global_place,global_place)
 
-$(RESULTS)/5_stitch.stamp: flow/scan_stitch.tcl $(FLOW_COMMON) $(RESULTS)/4_global_place.odb FORCE
+$(RESULTS)/4_spares.stamp: flow/spares.tcl $(FLOW_COMMON) $(RESULTS)/4_global_place.odb FORCE
+	$(stamp_inputs)
+$(RESULTS)/4_spares.odb: $(RESULTS)/4_spares.stamp
+	$(call run_stage,4_spares,spares)
+
+$(RESULTS)/5_stitch.stamp: flow/scan_stitch.tcl $(FLOW_COMMON) $(RESULTS)/4_spares.odb FORCE
 	$(stamp_inputs)
 $(RESULTS)/5_stitch.odb: $(RESULTS)/5_stitch.stamp
 	$(call run_stage,5_stitch,scan_stitch)
@@ -109,6 +115,12 @@ CHECK_LAYOUT   = $(PYTHON) scripts/check_layout.py --platform $(PLATFORM_DIR) \
 
 check-layout: $(FLOORPLAN_DEF) $(PLACED_DEF)
 	$(CHECK_LAYOUT) --placed $(PLACED_DEF)
+
+# The same, with the revision byte read again from the routed layout
+FINAL_DEF ?= $(RESULTS)/final.def
+
+check-layout-final: $(FLOORPLAN_DEF) $(PLACED_DEF) $(FINAL_DEF)
+	$(CHECK_LAYOUT) --placed $(PLACED_DEF) --final $(FINAL_DEF)
 
 # A copy of the placed DEF with west_valid moved to the east edge must fail
 # the pin-edge check, and nothing else

@@ -59,12 +59,13 @@ report_stage "legalized"
 # The framebuffers' write masks and top data bits are constant, 557 pins in
 # all. Repair gave each such pin a tie cell of its own, 552 cells. Each run
 # of eight neighbouring pins of one SRAM, 0.8 um of its edge, now shares one
-# tie beside them, kept from the repairs.
+# tie beside them, kept from the repairs. The spare clusters' ties and the
+# revision ties are dont_touch and are left as they stand.
 set tie_group 8
 set tie_count 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![string match TIE* [$master getName]]} {
+  if {![string match TIE* [$master getName]] || [$inst isDoNotTouch]} {
     continue
   }
   set sram_pins [dict create]

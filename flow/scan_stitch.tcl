@@ -4,7 +4,7 @@
 
 source [file join [file dirname [info script]] common.tcl]
 
-load_checkpoint 4_global_place
+load_checkpoint 4_spares
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
