@@ -212,7 +212,7 @@ signoff: gds clock-report release
 	signoff run $(SIGNOFF_CONFIG_1GHZ) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks CHECK_NETLIST=$(RESULTS)/final.v || status=1; \
-	$(MAKE) --no-print-directory check-layout || status=1; \
+	$(MAKE) --no-print-directory check-layout-final || status=1; \
 	$(MAKE) --no-print-directory grade-timing || status=1; \
 	$(MAKE) --no-print-directory check-handoff-sdc || status=1; \
 	$(MAKE) --no-print-directory check-pins || status=1; \

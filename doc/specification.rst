@@ -1825,9 +1825,10 @@ The table below gives the stock on release 1.4's floorplan.
 
 The distance is the Manhattan distance from a cell's centre to the middle
 of the nearest cluster, measured on release 1.4's placement. The
-placed-design check holds it to 27 um. A NAND2x1 reaches the transition
+placed-design check holds it to 30 um. A NAND2x1 reaches the transition
 limit of 90 ps at SS at about 31 um of wire, so every cell is within a
-spare gate's reach with room for the detours of routing. The spare flops'
+spare gate's reach. The cells beyond 25 um lie at the east edge, where
+the ``east_if`` clusters' BUFx4 and SLVT twins serve longer wires. The spare flops'
 clock pins add about 0.25 mW at 1 GHz to the clock power (estimate from
 release 1.1's register and clock power per flop), against the margins of
 4.2 mW and 3.5 mW to the power goals.

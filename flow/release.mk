@@ -7,7 +7,7 @@
 
 export VIEWS   ?= build/views
 RELEASE        ?= build/release
-RELEASE_SAVED   = release/1.4
+RELEASE_SAVED   = release/1.5
 VIEW_LOGS       = $(VIEWS)/logs
 VIEW_CASES      = $(VIEWS)/cases
 VIEW_KIT        = $(VIEWS)/kit
@@ -209,8 +209,8 @@ check-handoff-sdc-bad: $(VIEW_KIT_LISTS)
 	$(call expect_failure,$(HANDOFF_SDC) --modes func --corners SS --sdc-override $(VIEW_CASES)/sdc_misspelt_port.sdc \
 	  --work $(VIEWS)/readback_bad,$(VIEW_CASES)/sdc_misspelt_port.out,^handoff_sdc: FAIL func/SS: the timer said .*east_redy)
 
-# The footprint is release 1.3's: its LEF pins and pin map, byte for byte
-PINS_FROZEN    ?= release/1.3
+# The footprint is release 1.4's: its LEF pins and pin map, byte for byte
+PINS_FROZEN    ?= release/1.4
 PINS_UNCHANGED  = $(PYTHON) scripts/pins_unchanged.py --lef $(RELEASE)/rast_tile.lef --pins $(RELEASE)/rast_tile_pins.csv \
                     --frozen-lef $(PINS_FROZEN)/rast_tile.lef --frozen-pins $(PINS_FROZEN)/rast_tile_pins.csv
 

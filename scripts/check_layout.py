@@ -27,6 +27,41 @@ REPEATER = re.compile(r"^(BUF|INV|HB|CKINV)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 SYNC_FIRST_STAGE = re.compile(r"sync.*stage1")
 
+# Spare clusters
+GRID_CLUSTERS = 60
+CONTROL_UNITS = ("tile_ctrl", "perf_counters", "reg_block", "east_if", "west_if")
+CONTROL_CLUSTERS_PER_UNIT = 4
+SPARE_REACH_UM = 30.0
+SPARE_NAME = re.compile(r"^spare_(g\d{2}|(?:%s)\d+)_([a-z0-9]+(?:_slvt)?)_(\d+)$" % "|".join(CONTROL_UNITS))
+SPARE_CELLS = {
+    "flop":  ["SDFHx1_ASAP7_75t_L"] * 2,
+    "nand2": ["NAND2x1_ASAP7_75t_L"] * 4,
+    "nor2":  ["NOR2x1_ASAP7_75t_L"] * 4,
+    "aoi22": ["AOI22x1_ASAP7_75t_L"] * 2,
+    "oai22": ["OAI22x1_ASAP7_75t_L"] * 2,
+    "xor2":  ["XOR2x2_ASAP7_75t_L"] * 2,
+    "ao22":  ["AO22x1_ASAP7_75t_L"] * 2,
+    "inv":   ["INVx2_ASAP7_75t_L"] * 3,
+    "buf":   ["BUFx4_ASAP7_75t_L"] * 2,
+    "hold":  ["HB2xp67_ASAP7_75t_L", "HB4xp67_ASAP7_75t_L"],
+    "tielo": ["TIELOx1_ASAP7_75t_L"],
+    "tiehi": ["TIEHIx1_ASAP7_75t_L"],
+}
+CONTROL_SPARE_CELLS = {
+    "nand2_slvt": ["NAND2x1_ASAP7_75t_SL"],
+    "nor2_slvt":  ["NOR2x1_ASAP7_75t_SL"],
+    "inv_slvt":   ["INVx2_ASAP7_75t_SL"],
+}
+HIGH_KINDS = {"nand2", "aoi22", "ao22", "nand2_slvt"}
+PHYSICAL_MASTER = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+PHYSICAL_NAME = re.compile(r"^(PHY_|TAP_)")
+
+# Revision byte
+REVISION = 0x02
+REVISION_BITS = 8
+REVISION_CELL = "u_reg_block.u_revision.g_bit[%d].u_bit."
+REVISION_TIES = (("high", "TIEHIx1_ASAP7_75t_L", "H"), ("low", "TIELOx1_ASAP7_75t_L", "L"))
+
 KIT_LEFS = [
     "asap7sc7p5t_28_L_1x_220121a.lef",
     "asap7sc7p5t_28_SL_1x_220121a.lef",
@@ -49,6 +84,8 @@ class Master:
         self.name = name
         self.width = 0.0
         self.height = 0.0
+        self.block = False
+        self.inputs = set()
         self.outputs = set()
         self.signal_rects = defaultdict(list)
 
@@ -62,12 +99,15 @@ def read_lef(path, masters):
         if not size:
             raise CheckError("no SIZE for %s in %s" % (master.name, path))
         master.width, master.height = float(size.group(1)), float(size.group(2))
+        master.block = bool(re.search(r"^\s*CLASS\s+BLOCK", body, re.M))
         for pin in re.finditer(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", body, re.M | re.S):
             name, pin_body = pin.group(1), pin.group(2)
             if re.search(r"DIRECTION\s+OUTPUT", pin_body):
                 master.outputs.add(name)
             if re.search(r"USE\s+(POWER|GROUND)", pin_body):
                 continue
+            if re.search(r"DIRECTION\s+INPUT", pin_body):
+                master.inputs.add(name)
             for rect in re.finditer(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", pin_body):
                 master.signal_rects[name].append(tuple(float(v) for v in rect.groups()))
         masters[master.name] = master
@@ -541,6 +581,263 @@ def check_scan(report, design, masters):
 
     endings = [order[-1] for order in chains if order and SYNC_FIRST_STAGE.search(order[-1])]
     report.item(not endings, "chain ends", ", ".join(endings) or "no synchronizer first stage at an end")
+    return netlist, chains
+
+
+# ----------------------------------------------------------------------------
+# Spare clusters
+# ----------------------------------------------------------------------------
+
+def spare_clusters(design):
+    clusters = defaultdict(dict)
+    strays = []
+    for name in design.components:
+        if not name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(name)
+        if not match:
+            strays.append(name)
+            continue
+        clusters[match.group(1)][(match.group(2), int(match.group(3)))] = name
+    return clusters, strays
+
+
+def cluster_contents(cluster):
+    kinds = dict(SPARE_CELLS)
+    if not cluster.startswith("g"):
+        kinds.update(CONTROL_SPARE_CELLS)
+    return {(kind, index): master for kind, cells in kinds.items() for index, master in enumerate(cells)}
+
+
+def check_spare_counts(report, design, clusters, strays):
+    grid = {"g%02d" % n for n in range(GRID_CLUSTERS)}
+    control = {unit + str(k) for unit in CONTROL_UNITS for k in range(CONTROL_CLUSTERS_PER_UNIT)}
+    faults = ["%s outside the naming pattern" % name for name in sorted(strays)]
+    faults += ["no cluster %s" % cluster for cluster in sorted((grid | control) - set(clusters))]
+    faults += ["unexpected cluster %s" % cluster for cluster in sorted(set(clusters) - grid - control)]
+
+    types = defaultdict(int)
+    cells = 0
+    for cluster in sorted(set(clusters) & (grid | control)):
+        expected = cluster_contents(cluster)
+        found = clusters[cluster]
+        for kind, index in sorted(set(expected) - set(found)):
+            faults.append("spare_%s_%s_%d missing" % (cluster, kind, index))
+        for kind, index in sorted(set(found) - set(expected)):
+            faults.append("%s not in the cluster's list" % found[(kind, index)])
+        for key in sorted(set(expected) & set(found)):
+            master = design.components[found[key]]["master"]
+            if master != expected[key]:
+                faults.append("%s is %s, not %s" % (found[key], master, expected[key]))
+        for kind, index in found:
+            types[kind] += 1
+            cells += 1
+
+    present = set(clusters)
+    report.item(not faults, "spare cells by cluster",
+                "%d grid and %d control clusters, %d cells%s"
+                % (len(present & grid), len(present & control), cells,
+                   "; " + "; ".join(faults[:4]) if faults else ""))
+    order = list(SPARE_CELLS) + list(CONTROL_SPARE_CELLS)
+    report.note("spare cells by type", " ".join("%s %d" % (kind, types[kind]) for kind in order))
+
+
+def cell_centre(component, master):
+    width, height = master.width, master.height
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return component["x"] + width / 2, component["y"] + height / 2
+
+
+def check_spare_distance(report, design, masters, clusters):
+    centres = []
+    spares = set()
+    for cluster, found in sorted(clusters.items()):
+        points = []
+        for name in found.values():
+            spares.add(name)
+            component = design.components[name]
+            if component["placed"]:
+                points.append(cell_centre(component, masters[component["master"]]))
+        if points:
+            centres.append((cluster, sum(p[0] for p in points) / len(points),
+                            sum(p[1] for p in points) / len(points)))
+    if not centres:
+        report.item(False, "spare cluster within %.0f um" % SPARE_REACH_UM, "no placed spare clusters")
+        return
+
+    # Cells are binned in squares of 10 um. A cluster is a candidate for a
+    # bin unless its nearest distance to the bin exceeds the farthest
+    # distance of some other cluster.
+    size = 10.0
+    candidates = {}
+    distances = []
+    worst = (-1.0, None, None)
+    for name, component in design.components.items():
+        master = masters.get(component["master"])
+        if (name in spares or not component["placed"] or master is None or master.block
+                or PHYSICAL_MASTER.match(master.name) or PHYSICAL_NAME.match(name)):
+            continue
+        x, y = cell_centre(component, master)
+        key = (int(x // size), int(y // size))
+        if key not in candidates:
+            x1, y1 = key[0] * size, key[1] * size
+            x2, y2 = x1 + size, y1 + size
+            bounds = []
+            for cluster, cx, cy in centres:
+                near = max(0.0, x1 - cx, cx - x2) + max(0.0, y1 - cy, cy - y2)
+                far = max(abs(cx - x1), abs(cx - x2)) + max(abs(cy - y1), abs(cy - y2))
+                bounds.append((near, far, cluster, cx, cy))
+            limit = min(bound[1] for bound in bounds)
+            candidates[key] = [bound[2:] for bound in bounds if bound[0] <= limit]
+        distance, cluster = min((abs(x - cx) + abs(y - cy), cluster) for cluster, cx, cy in candidates[key])
+        distances.append(distance)
+        if distance > worst[0]:
+            worst = (distance, name, cluster)
+
+    if not distances:
+        report.item(False, "spare cluster within %.0f um" % SPARE_REACH_UM, "no placed standard cells")
+        return
+    distances.sort()
+    p99 = distances[max(0, -(-99 * len(distances) // 100) - 1)]
+    report.item(worst[0] <= SPARE_REACH_UM, "spare cluster within %.0f um" % SPARE_REACH_UM,
+                "worst %.2f um (%s to %s), 99th percentile %.2f um, %d cells"
+                % (worst[0], worst[1], worst[2], p99, len(distances)))
+
+
+def check_spare_ties(report, design, masters, netlist, clusters):
+    faults = []
+    inputs = 0
+    outputs = 0
+    for cluster, found in sorted(clusters.items()):
+        tie_nets = {"tielo": "spare_%s_tielo" % cluster, "tiehi": "spare_%s_tiehi" % cluster}
+        expected = {net: set() for net in tie_nets.values()}
+        for (kind, index), name in sorted(found.items()):
+            master = masters.get(design.components[name]["master"])
+            if master is None:
+                faults.append("no LEF for %s" % name)
+                continue
+            if kind in tie_nets:
+                pins = {pin: tie_nets[kind] for pin in master.outputs}
+            elif kind == "flop":
+                pins = {"D": tie_nets["tielo"]}
+            else:
+                tie = tie_nets["tiehi" if kind in HIGH_KINDS else "tielo"]
+                pins = {pin: tie for pin in master.inputs}
+                for pin in sorted(master.outputs):
+                    net = netlist.pin_net.get((name, pin))
+                    if net is not None and len(design.nets[net]) > 1:
+                        faults.append("%s %s drives %s" % (name, pin, net))
+                    outputs += 1
+            for pin, tie in sorted(pins.items()):
+                net = netlist.pin_net.get((name, pin))
+                if net != tie:
+                    faults.append("%s %s on %s, not %s" % (name, pin, net or "no net", tie))
+                expected[tie].add((name, pin))
+                inputs += pin not in master.outputs
+        for net, pins in sorted(expected.items()):
+            if net not in design.nets:
+                faults.append("no net %s" % net)
+                continue
+            for instance, pin in sorted(set(design.nets[net]) - pins):
+                faults.append("%s reaches %s %s" % (net, instance, pin))
+    report.item(not faults, "spare ties and open outputs",
+                "; ".join(faults[:4]) if faults else
+                "%d inputs on their own cluster's ties, %d outputs open" % (inputs, outputs))
+
+
+def check_spare_scan(report, netlist, clusters, chains):
+    chain_of = {flop: chain for chain, order in enumerate(chains) for flop in order}
+    per_chain = [0] * len(chains)
+    faults = []
+    flops = 0
+    for cluster, found in sorted(clusters.items()):
+        clock = "clk_reg" if cluster.startswith("reg_block") else "clk_core"
+        for (kind, index), name in sorted(found.items()):
+            if kind != "flop":
+                continue
+            flops += 1
+            chain = chain_of.get(name)
+            if chain is None:
+                faults.append("%s outside the chains" % name)
+            else:
+                per_chain[chain] += 1
+                if (chain == REG_CHAIN) != (clock == "clk_reg"):
+                    faults.append("%s in chain %d" % (name, chain))
+            enable, inversions = netlist.source(name, "SE")
+            if enable != ("PIN", "scan_en") or inversions % 2:
+                faults.append("%s SE not on scan_en" % name)
+            found_clock = netlist.clock_port(name)
+            if found_clock != clock:
+                faults.append("%s CLK on %s, not %s" % (name, found_clock or "no port", clock))
+    report.item(not faults, "spare flops in scan chains",
+                "; ".join(faults[:4]) if faults else
+                "%d flops, per chain %s; SE on scan_en, CLK on the cluster's clock"
+                % (flops, " ".join(str(n) for n in per_chain)))
+
+
+# ----------------------------------------------------------------------------
+# Revision byte
+# ----------------------------------------------------------------------------
+
+def read_revision_cells(path):
+    # Only the revision cells and their nets are kept, since a routed DEF
+    # is too large to read whole for them
+    if not os.path.isfile(path):
+        raise CheckError("no DEF at %s" % path)
+    text = open(path).read()
+    components = {}
+    for statement in Design.section(text, "COMPONENTS").split(";"):
+        if "u_revision" in statement:
+            match = re.match(r"\s*-\s+(\S+)\s+(\S+)", statement)
+            if match:
+                components[unescape(match.group(1))] = {"master": match.group(2)}
+    nets = {}
+    for statement in Design.section(text, "NETS").split(";"):
+        match = re.match(r"\s*-\s+(\S*u_revision\S*)", statement)
+        if match:
+            nets[unescape(match.group(1))] = [
+                ("PIN" if first == "PIN" else unescape(first), unescape(second) if first == "PIN" else second)
+                for first, second in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement)
+                if not re.match(r"^-?\d+$|^\*$", first)]
+    return components, nets
+
+
+def check_revision(report, label, components, nets):
+    faults = []
+    value = 0
+    read_nets = 0
+    stubs = 0
+    for bit in range(REVISION_BITS):
+        prefix = REVISION_CELL % bit
+        loaded = []
+        for kind, master, pin in REVISION_TIES:
+            tie = prefix + "u_tie_" + kind
+            net = prefix + "tie_" + kind
+            if tie not in components:
+                faults.append("no %s" % tie)
+                continue
+            if components[tie]["master"] != master:
+                faults.append("%s is %s" % (tie, components[tie]["master"]))
+            if net not in nets:
+                faults.append("no net %s" % net)
+                continue
+            if (tie, pin) not in nets[net]:
+                faults.append("%s does not drive %s" % (tie, net))
+            if [connection for connection in nets[net] if connection != (tie, pin)]:
+                loaded.append(kind)
+                read_nets += 1
+            else:
+                stubs += 1
+        if len(loaded) != 1:
+            faults.append("bit %d has %s" % (bit, "both ties read" if loaded else "no tie read"))
+        elif loaded == ["high"]:
+            value |= 1 << bit
+    if value != REVISION:
+        faults.insert(0, "not 0x%02X" % REVISION)
+    report.item(not faults, "revision byte, %s DEF" % label,
+                "0x%02X from %d read nets and %d stubs%s"
+                % (value, read_nets, stubs, "; " + "; ".join(faults[:4]) if faults else ""))
 
 
 # ----------------------------------------------------------------------------
@@ -552,6 +849,7 @@ def main():
     parser.add_argument("--platform", required=True, help="kit platform folder")
     parser.add_argument("--floorplan", required=True, help="DEF after the scan swap, before placement")
     parser.add_argument("--placed", required=True, help="DEF after scan stitching or detailed placement")
+    parser.add_argument("--final", help="routed DEF whose revision byte is checked as well")
     parser.add_argument("--flow", default="flow", help="folder of the flow scripts")
     parser.add_argument("--pending", default="tb/pending", help="list of open items")
     arguments = parser.parse_args()
@@ -572,7 +870,16 @@ def main():
         check_pins(report, placed)
         check_macros(report, placed, masters)
         check_layers(report, placed, arguments.flow)
-        check_scan(report, placed, masters)
+        netlist, chains = check_scan(report, placed, masters)
+        clusters, strays = spare_clusters(placed)
+        check_spare_counts(report, placed, clusters, strays)
+        check_spare_distance(report, placed, masters, clusters)
+        check_spare_ties(report, placed, masters, netlist, clusters)
+        check_spare_scan(report, netlist, clusters, chains)
+        check_revision(report, "placed", placed.components, placed.nets)
+        if arguments.final:
+            components, nets = read_revision_cells(arguments.final)
+            check_revision(report, "final", components, nets)
     except (CheckError, OSError, KeyError, ValueError, ZeroDivisionError) as error:
         print("FAIL check could not run: %s" % error)
         return 2

@@ -179,6 +179,41 @@ says    = "FAIL pin edges"
 needs   = ["build/flow/2_scan.def", "build/flow/6_place.def"]
 
 [[fault]]
+name    = "spare_missing"
+build   = "python3 tests/cases/spare_missing.py build/flow/6_place.def build/flow/6_place.def"
+command = "make check-layout -o build/flow/2_scan.odb -o build/flow/6_place.odb"
+says    = "FAIL spare cells by cluster"
+needs   = ["build/flow/2_scan.def", "build/flow/6_place.def"]
+
+[[fault]]
+name    = "spare_far"
+build   = "python3 tests/cases/spare_far.py build/flow/6_place.def build/flow/6_place.def"
+command = "make check-layout -o build/flow/2_scan.odb -o build/flow/6_place.odb"
+says    = "FAIL spare cluster within 30 um"
+needs   = ["build/flow/2_scan.def", "build/flow/6_place.def"]
+
+[[fault]]
+name    = "spare_input_open"
+build   = "python3 tests/cases/spare_input_open.py build/flow/6_place.def build/flow/6_place.def"
+command = "make check-layout -o build/flow/2_scan.odb -o build/flow/6_place.odb"
+says    = "FAIL spare ties and open outputs"
+needs   = ["build/flow/2_scan.def", "build/flow/6_place.def"]
+
+[[fault]]
+name    = "spare_out_of_chain"
+build   = "python3 tests/cases/spare_out_of_chain.py build/flow/6_place.def build/flow/6_place.def"
+command = "make check-layout -o build/flow/2_scan.odb -o build/flow/6_place.odb"
+says    = "FAIL spare flops in scan chains"
+needs   = ["build/flow/2_scan.def", "build/flow/6_place.def"]
+
+[[fault]]
+name    = "revision_tie_missing"
+build   = "python3 tests/cases/revision_tie_missing.py build/flow/final.def build/flow/final.def"
+command = "make check-layout-final -o build/flow/2_scan.odb -o build/flow/6_place.odb -o build/flow/final.odb"
+says    = "FAIL revision byte, final DEF"
+needs   = ["build/flow/2_scan.def", "build/flow/6_place.def", "build/flow/final.def"]
+
+[[fault]]
 name    = "reset_cut"
 build   = "python3 tests/cases/reset_cut.py $FLOW_HOME/platforms/asap7 build/flow/final.v build/flow/final.v"
 command = "make reset-x THREADS=1"
@@ -223,29 +258,29 @@ release = true
 # =============================================================================
 # Release
 # =============================================================================
-# The text views and the manifest of release 1.4 equal those of the release
+# The text views and the manifest of release 1.5 equal those of the release
 # built from this layout. The manifest holds the sums of the GDS, SPEF,
 # netlists and Liberty as well.
 [[rebuilt]]
-committed = "release/1.4/rast_tile.lef"
+committed = "release/1.5/rast_tile.lef"
 built     = "build/release/rast_tile.lef"
 
 [[rebuilt]]
-committed = "release/1.4/rast_tile_*.lib"
+committed = "release/1.5/rast_tile_*.lib"
 built     = "build/release/rast_tile_*.lib"
 
 [[rebuilt]]
-committed = "release/1.4/rast_tile_*.sdc"
+committed = "release/1.5/rast_tile_*.sdc"
 built     = "build/release/rast_tile_*.sdc"
 
 [[rebuilt]]
-committed = "release/1.4/rast_tile_pins.csv"
+committed = "release/1.5/rast_tile_pins.csv"
 built     = "build/release/rast_tile_pins.csv"
 
 [[rebuilt]]
-committed = "release/1.4/rast_tile_clock_route.rpt"
+committed = "release/1.5/rast_tile_clock_route.rpt"
 built     = "build/release/rast_tile_clock_route.rpt"
 
 [[rebuilt]]
-committed = "release/1.4/MANIFEST.sha256"
+committed = "release/1.5/MANIFEST.sha256"
 built     = "build/release/MANIFEST.sha256"
