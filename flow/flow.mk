@@ -108,6 +108,21 @@ $(RESULTS)/layout.png: $(PICTURE_DEF) flow/picture.tcl
 	  || { tail -n 20 $(FLOW_LOGS)/picture.log; exit 1; }
 	$(CONVERT) $(RESULTS)/layout_large.png -resize 800x $@
 
+# The spare cells alone, each cluster framed: flops blue, LVT gates and
+# hold buffers green, ties orange, SLVT gates purple, revision ties red.
+# Fails on a DEF without spares or without all sixteen revision ties.
+.PHONY: spare-picture
+
+SPARE_LEFS = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+             $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+spare-picture: $(RESULTS)/spares.png
+
+$(RESULTS)/spares.png: $(PICTURE_DEF) scripts/spare_picture.py
+	$(KLAYOUT_PYTHON) scripts/spare_picture.py --def $(PICTURE_DEF) --lef $(SPARE_LEFS) \
+	  --out $(RESULTS)/spares_large.png
+	$(CONVERT) $(RESULTS)/spares_large.png -resize 800x $@
+
 PLACED_DEF    ?= $(RESULTS)/6_place.def
 FLOORPLAN_DEF  = $(RESULTS)/2_scan.def
 CHECK_LAYOUT   = $(PYTHON) scripts/check_layout.py --platform $(PLATFORM_DIR) \
