@@ -143,6 +143,7 @@ set revision_ties {}
 set sum_x 0
 set sum_y 0
 set loads 0
+set read_nets 0
 for {set bit 0} {$bit < 8} {incr bit} {
   foreach kind {high low} {
     set name "u_reg_block.u_revision.g_bit\[$bit\].u_bit.u_tie_$kind"
@@ -155,18 +156,23 @@ for {set bit 0} {$bit < 8} {incr bit} {
     if {$net eq "NULL"} {
       fail "revision tie [$inst getName] drives no net"
     }
+    set net_loads 0
     foreach iterm [$net getITerms] {
       if {[$iterm isInputSignal]} {
         set box [[$iterm getInst] getBBox]
         incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
         incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
         incr loads
+        incr net_loads
       }
+    }
+    if {$net_loads > 0} {
+      incr read_nets
     }
   }
 }
-if {$loads != 8} {
-  fail "the revision ties drive $loads read multiplexer pins, not 8"
+if {$read_nets != 8} {
+  fail "$read_nets of the revision ties reach the read multiplexer, not 8"
 }
 set revision_x [expr {$sum_x / $loads}]
 set revision_y [expr {$sum_y / $loads}]
