@@ -139,6 +139,108 @@ proc remove_unloaded_buffers {} {
   puts "Buffers left without loads and removed: $removed"
 }
 
+# Repair puts a hold cell at the first point of a short path where setup
+# allows it, which can be a fork shared with a path near its setup goal.
+# Release 1.4's east_ready path carried a 40.9 ps cell so. The nets of the
+# worst path to each endpoint within the setup margin are kept from repair,
+# so that hold cells go on the short paths' own branches. Where a hold cell
+# of any repair still sits on such a path (its slack fell only by the cell,
+# or the setup repair added it), the cell is taken out, that path's nets are held too and the repair runs again, if
+# the caller can estimate parasitics anew. A last repair takes any miss
+# that only the held nets could mend.
+proc setup_path_nets {scene setup_margin} {
+  set nets {}
+  set cells {}
+  foreach path [find_timing_paths -path_delay max -slack_max $setup_margin -scenes $scene \
+                  -group_path_count 1000000 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne ""} {
+        lappend cells [get_full_name $cell]
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne ""} {
+        lappend nets [[sta::sta_to_db_net $net] getName]
+      }
+    }
+  }
+  return [list [lsort -unique $nets] [lsort -unique $cells]]
+}
+
+proc hold_nets {names} {
+  set held {}
+  foreach name $names {
+    set db_net [[ord::get_db_block] findNet $name]
+    if {$db_net ne "NULL" && ![$db_net isDoNotTouch] && ![$db_net isSpecial] && [$db_net getSigType] eq "SIGNAL"} {
+      $db_net setDoNotTouch 1
+      lappend held $db_net
+    }
+  }
+  return $held
+}
+
+proc release_nets {nets} {
+  foreach db_net $nets {
+    $db_net setDoNotTouch 0
+  }
+}
+
+proc remove_hold_cell {inst} {
+  set input  NULL
+  set output NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    } elseif {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    }
+  }
+  if {$input eq "NULL" || $output eq "NULL" || [$output getBTermCount] > 0} {
+    return 0
+  }
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  return 1
+}
+
+proc repair_hold_off_setup_paths {scene setup_margin hold_margin {parasitics ""}} {
+  set block [ord::get_db_block]
+  lassign [setup_path_nets $scene $setup_margin] nets
+  set held [hold_nets $nets]
+  puts "Hold repair: [llength $held] nets of setup paths within $setup_margin ps held"
+  repair_timing -hold -hold_margin $hold_margin
+  release_nets $held
+
+  if {$parasitics ne ""} {
+    lassign [setup_path_nets $scene $setup_margin] late_nets cells
+    set removed 0
+    foreach name $cells {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [regexp {^hold[0-9]+$} $name] &&
+          [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        incr removed [remove_hold_cell $inst]
+      }
+    }
+    puts "Hold repair: $removed hold cells taken off setup paths within $setup_margin ps"
+    if {$removed > 0} {
+      estimate_parasitics $parasitics
+      set held [hold_nets [concat $nets $late_nets [lindex [setup_path_nets $scene $setup_margin] 0]]]
+      puts "Hold repair: [llength $held] nets held"
+      repair_timing -hold -hold_margin $hold_margin
+      release_nets $held
+    }
+  }
+
+  repair_timing -hold -hold_margin $hold_margin
+}
+
 proc fail {message} {
   puts "ERROR: $message"
   exit 1

@@ -447,7 +447,7 @@ foreach inst [$block getInsts] {
 # misses and keep to buffers, since HB1 there filled the padding's area
 # budget with more, smaller cells.
 unset_dont_use [get_lib_cells {HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 5
+repair_hold_off_setup_paths func_slow 50 5 -placement
 bar_cells {HB*_ASAP7*}
 detailed_placement
 estimate_parasitics -placement
