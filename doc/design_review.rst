@@ -671,6 +671,72 @@ synthesis. Its one finding is below.
        ``make sim-four-state-bad`` (fails on the assertion); sign-off's
        ``bench``
 
+The tape-out base (specification, section 16) was reviewed before its
+first layout by a reviewer who read the plan of the spares and the
+revision field, release 1.4's floorplan and reports, and recomputed the
+stock, the reach of a spare gate and the cost of a spare clock gate. The
+findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 30 22
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Test or run
+   * - R48
+     - Spares of the smallest drive could not drive their reach, and
+       metal cannot resize them: a NAND2xp33 reaches the 90 ps transition
+       limit at about 11 um of wire, and one such gate on an
+       ``east_if`` path at 1 GHz would leave -16 to -39 ps.
+     - High
+     - Every spare is x1 or more, with BUFx4 and SLVT twins at the
+       control units. The specification states the delay of one spare
+       gate (about 55 ps at SS with the derates, 48 ps with an SLVT
+       twin) and which path families can take one at each grade
+       (section 16.4).
+     - The spare count by type in ``make check-layout`` (fault
+       ``spare_missing``); the path families of runs/17
+   * - R49
+     - Spare flops outside the chains fail the placed-design check, and
+       joining them later adds chain links whose hold repair metal cannot
+       add. A spare clock gate under a leaf would delay its flops by about
+       16 ps at FF.
+     - Medium
+     - The spare flops are stitched in the base with D tied and SE on
+       ``scan_en``, on their domain's clock before the tree, so the tree
+       puts them on their neighbours' leaves. Chains 0 to 6 stay within
+       one flop of each other, the ``clk_reg`` spares join chain 7, two
+       hold buffers stand in each cluster, and there is no spare clock
+       gate (sections 16.2 and 16.5).
+     - ``make scan-shift`` on the final netlist and the spare flop item
+       of ``make check-layout`` (fault ``spare_out_of_chain``), runs/17
+   * - R50
+     - The revision bit cells' idle ties would not survive: synthesis
+       kept only the clock gates, and the tie sharing of placement stops
+       on a tie without a net or removes one with a one-pin net.
+     - Medium
+     - All 16 ties and their nets are dont_touch in synthesis and in the
+       layout, each idle tie drives a named stub net, and the tie sharing
+       skips dont_touch ties (section 16.6).
+     - The revision item of ``make check-layout-final`` in the placed
+       and final DEFs (fault ``revision_tie_missing``); sign-off's
+       ``equiv`` and ``rtl``
+   * - R51
+     - The stock and spacing were not sized from a class of change: 50
+       clusters over about 24,600 um2 of rows give a 22 um pitch, and a
+       band around ``perf_counters`` held about 10 flops.
+     - Medium
+     - The spares serve up to 8 flops and 60 gates near one control unit
+       or 30 gates over the lanes, and a larger change is an all-layer
+       ECO (section 16.1). The layout holds 60 grid clusters on a 20 um
+       grid and four clusters at each control unit: 2,220 cells and
+       263.6 um2.
+     - The count and distance items of ``make check-layout`` (faults
+       ``spare_missing`` and ``spare_far``), runs/17
+
 The tests leave the points below open or only partly shown.
 
 * The bench cannot see which framebuffer half a tile uses, so the rule

@@ -192,6 +192,7 @@ path-families: $(VIEW_KIT)/SS.list
 	@mkdir -p $(PATH_DIR)
 	@status=0; \
 	for grade in func func_1ghz; do \
-	  $(PATH_FAMILIES) --sdc constraints/$$grade.sdc --out $(PATH_DIR)/$$grade.rpt || status=1; \
+	  $(PATH_FAMILIES) --sdc constraints/$$grade.sdc --out $(PATH_DIR)/$$grade.rpt \
+	    --paths $(PATH_DIR)/$$grade.paths || status=1; \
 	done; \
 	exit $$status

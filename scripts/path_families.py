@@ -184,6 +184,7 @@ def main():
                         help="layout tool command that runs a Tcl script, as one string")
     parser.add_argument("--script", default=SCRIPT, help="timer script with its family table")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds")
+    parser.add_argument("--paths", help="also write each family's worst path in full to this file")
     args = parser.parse_args()
 
     log_path = os.path.splitext(args.out)[0] + ".log"
@@ -198,6 +199,10 @@ def main():
 
         environment = dict(os.environ, PATHFAM_ODB=odb, PATHFAM_SPEF=spef, PATHFAM_SDC=sdc,
                            PATHFAM_LIBERTY=" ".join(libraries))
+        if args.paths:
+            if os.path.exists(args.paths):
+                os.remove(args.paths)
+            environment["PATHFAM_PATHS"] = os.path.abspath(args.paths)
         environment.pop("CORNER_ROLE", None)
         environment.pop("SIGNOFF_ROLE", None)
         status, seconds = run_session(shlex.split(args.tool), script, environment, log_path, args.timeout)

@@ -358,6 +358,13 @@ foreach family $order {
   if {![report_family $family $family_worst [dict size $endpoints]]} {
     incr failed
   }
+  if {[info exists ::env(PATHFAM_PATHS)]} {
+    puts "NOTE paths: family $family written to $::env(PATHFAM_PATHS)"
+    sta::redirect_file_append_begin $::env(PATHFAM_PATHS)
+    puts "Family $family"
+    sta::report_path_end $family_worst
+    sta::redirect_file_end
+  }
 }
 
 # ----------------------------------------------------------------------------
