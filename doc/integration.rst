@@ -343,10 +343,27 @@ ends at a macro.
 ``make release`` builds the hand-off views from the routed block into
 ``build/release/``. The text views and ``MANIFEST.sha256``, which holds
 the SHA-256 of every file of the hand-off, are kept in the repository, in
-``release/1.4/`` for the current release and in ``release/1.3/`` to
+``release/1.5/`` for the current release and in ``release/1.4/`` to
 ``release/1.0/`` for the earlier ones. The GDS, the netlists and the SPEF
 files stay out of the repository, and the manifests identify them.
 Release 1.1 differs from release 1.0 in the Liberty models alone.
+
+Release 1.5 is the tape-out base: a new layout of release 1.4's block
+that carries spare cells and a metal-programmable revision field
+(specification, section 16), so that a later change of function can be
+made in the metal and via layers alone. For the chip, the function, the
+register map, the ID (0x5241_0208), the cycle behaviour, the outline, the
+LEF, the pin map, the power pins and the constraints of both grades are
+those of release 1.4; the LEF and the pin map are equal byte for byte.
+The GDS, the netlists, the SPEF, the Liberty models and the clock-route
+report are new. The netlists hold 2,220 spare cells named
+``spare_<cluster>_<kind>_<index>``, whose outputs are open and whose
+inputs are tied, and 160 spare scan flops among the chains, which shift
+through them like any other flop; the chains keep their ports. The ID's
+revision byte comes from 16 tie cells under ``u_reg_block.u_revision``.
+A chip that timed release 1.4 replaces its Liberty, SDC and parasitic
+files and times again; its floorplan, routes to the pins and software
+stay as they are. The file names of the views are those of release 1.4.
 
 Release 1.4 is a new layout with release 1.3's function, for two speed
 grades of ``clk_core``. For the chip, the outline, the LEF, the pin map,
