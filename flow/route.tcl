@@ -249,7 +249,7 @@ if {[lindex [scene_slack func_slow max] 0] < 0} {
 }
 
 set names_before_hold [instance_names]
-repair_hold_off_setup_paths func_slow 50 5
+repair_hold_off_setup_paths func_slow 50 5 -global_routing
 write_added_instances $names_before_hold $reports/hold_cells.txt
 detailed_placement
 connect_supplies
