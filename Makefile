@@ -115,10 +115,9 @@ $(SIM_DIR)/runs.txt: design.json
 	@test -n "$(BENCH_TOP)" || { echo "sim: design.json names no testbench"; exit 1; }
 	@python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' > $@
 
-# The kit ships no Verilog model of its clock gate or its tie cells. The
-# clock gate latches the enable while the clock is low, as the cell does; the
-# ties drive their constants (the revision field instantiates them).
-define clock_gate_model
+# The kit ships no Verilog model of its clock gate or of its LVT ties. The
+# clock gate latches the enable while the clock is low, as the cell does.
+define kit_cell_models
 module ICGx1_ASAP7_75t_L (
   input  logic CLK,
   input  logic ENA,
@@ -142,11 +141,11 @@ module TIELOx1_ASAP7_75t_L (
   assign L = 1'b0;
 endmodule
 endef
-export clock_gate_model
+export kit_cell_models
 
 $(SIM_CELLS): Makefile
 	@mkdir -p $(@D)
-	@echo "$$clock_gate_model" > $@
+	@echo "$$kit_cell_models" > $@
 
 $(SIM_DIR)/inputs.sha256: design.json $(RTL) $(SIM_CELLS) $(SIM_MODELS) $(BENCH_FILES) FORCE
 	$(call content_stamp,$(VERILATE))

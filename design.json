@@ -14,6 +14,7 @@
     "rtl/lane.sv",
     "rtl/tile_ctrl.sv",
     "rtl/east_if.sv",
+    "rtl/revision_bit.sv",
     "rtl/revision_field.sv",
     "rtl/reg_block.sv",
     "rtl/perf_counters.sv",

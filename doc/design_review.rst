@@ -737,6 +737,76 @@ findings are below.
      - The count and distance items of ``make check-layout`` (faults
        ``spare_missing`` and ``spare_far``), runs/17
 
+The revision field's RTL was reviewed by a reviewer who had not written
+it, given section 16 of the specification and the patch. The review ran an
+own bench of ``reg_block`` in Verilator (ID reads after reset, after a
+write to the ID and after a register reset, and a copy built for revision
+0x03 that the bench failed), the bench of the tile, an equivalence proof
+of ``reg_block`` before and after the change (and its failure against the
+0x03 copy), a four-state run, a synthesis of ``reg_block`` with the ties
+kept, a gate-level run with one read pin moved to the other tie (0x5241_0308)
+and the lint. The function was unchanged in each. The findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 30 22
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Test or run
+   * - R52
+     - ``revision_field.sv`` held two modules, against one module a file.
+     - Medium
+     - ``revision_bit`` moved to ``rtl/revision_bit.sv``, listed in both
+       design files.
+     - Sign-off's ``design`` and ``bench``
+   * - R53
+     - The stub nets were aliases under generate blocks whose names
+       depended on the bit's value, and synthesis merged them into the tie
+       nets or renamed the read nets.
+     - Medium
+     - No generate blocks in the bit: both tie nets are declared kept, and
+       the value is selected from them by the parameter. Every bit's
+       netlist holds ``u_bit.tie_high`` and ``u_bit.tie_low``.
+     - The revision item of ``make check-layout-final`` in the placed and
+       final DEFs
+   * - R54
+     - The structure matches section 16.6, and the read net is the tie's
+       own net, but one read net may feed more than one multiplexer pin,
+       where the section spoke of one pin.
+     - Low
+     - Section 16.6 speaks of every load of the read net.
+     - The revision item of ``make check-layout-final``
+   * - R55
+     - The specification did not say how the RTL records revision 0x03
+       after a metal change, whose netlist must still be proved against
+       an RTL.
+     - Medium
+     - Section 16.6: the change's RTL patch sets ``REVISION`` to 8'h03,
+       with the model's ID and the interface's ID row; the next all-layer
+       release starts from the last metal revision.
+     - The next change's sign-off
+   * - R56
+     - Lint shows only the unused tie of each bit, which is by design, and
+       the unread ``reg_wdata[31:24]`` of earlier releases.
+     - Low
+     - A lint waiver on the two tie nets of the bit.
+     - Sign-off's ``design``
+   * - R57
+     - The simulator's kit models were kept under a name for the clock
+       gate alone, and their comment said that the kit has no tie models,
+       where it has RVT ones.
+     - Low
+     - Renamed ``kit_cell_models``; the comment speaks of LVT ties.
+     - ``make sim``
+   * - R58
+     - The file opened with a paragraph that summarized the design.
+     - Low
+     - Cut to the banner and one comment on the metal change.
+     - None
+
 The tests leave the points below open or only partly shown.
 
 * The bench cannot see which framebuffer half a tile uses, so the rule

@@ -1944,8 +1944,8 @@ chain 7. The base's hold repair covers their links.
 -------------------
 
 The ID's revision byte ([15:8]) comes from eight programmable bit cells
-in ``rtl/revision_field.sv``, instantiated in ``reg_block`` as
-``u_revision``. Each bit is a tie-high and a tie-low cell. The tie of the
+(``rtl/revision_bit.sv``) behind the wrapper ``rtl/revision_field.sv``,
+instantiated in ``reg_block`` as ``u_revision``. Each bit is a tie-high and a tie-low cell. The tie of the
 bit's value drives the net that the read multiplexer reads, and the other
 drives a stub net that nothing reads.
 
@@ -1966,9 +1966,13 @@ All 16 ties and their nets are dont_touch in synthesis and in the layout,
 and the tie sharing of the placement stage skips dont_touch ties. The
 spare stage places them beside the read multiplexer in ``reg_block`` at
 the north edge. The base reads revision 0x02: bit 1 on its tie-high, all
-other bits on their tie-lows. Revision 0x03 moves the read multiplexer's
-pin of bit 0 from ``g_bit[0].u_bit.tie_low`` to ``g_bit[0].u_bit.tie_high``,
-in metal and vias alone.
+other bits on their tie-lows. Revision 0x03 moves every load of
+``g_bit[0].u_bit.tie_low`` to ``g_bit[0].u_bit.tie_high``, in metal and
+vias alone. The change's RTL patch sets ``REVISION`` in ``reg_block`` to
+8'h03, which keeps every cell and net name, so the changed netlist is
+proved against it. The same patch changes the model's ID and the ID row
+of the interface, and the next all-layer release starts from the last
+metal revision.
 
 16.7 Metal-only changes
 -----------------------
