@@ -763,15 +763,18 @@ and the lint. The function was unchanged in each. The findings are below.
        design files.
      - Sign-off's ``design`` and ``bench``
    * - R53
-     - The stub nets were aliases under generate blocks whose names
-       depended on the bit's value, and synthesis merged them into the tie
-       nets or renamed the read nets.
+     - The stub nets are aliases under generate blocks whose names depend
+       on the bit's value. A synthesis that keeps only the tie cells
+       merges them into the tie nets or renames the read nets.
      - Medium
-     - No generate blocks in the bit: both tie nets are declared kept, and
-       the value is selected from them by the parameter. Every bit's
-       netlist holds ``u_bit.tie_high`` and ``u_bit.tie_low``.
+     - Left. The project's synthesis keeps the 16 tie nets by name, so
+       every bit's netlist holds ``u_bit.tie_high`` and ``u_bit.tie_low``.
+       The form without generate blocks was tried: it kept the names too,
+       but gave another synthesis result (72,255 cells against 71,982),
+       whose trial layout missed ``core_rst_n`` to ``west_ready`` by
+       60.9 ps at the tree stage, where this netlist keeps +10.4 ps.
      - The revision item of ``make check-layout-final`` in the placed and
-       final DEFs
+       final DEFs (fault ``revision_tie_missing``)
    * - R54
      - The structure matches section 16.6, and the read net is the tie's
        own net, but one read net may feed more than one multiplexer pin,
@@ -789,10 +792,10 @@ and the lint. The function was unchanged in each. The findings are below.
        release starts from the last metal revision.
      - The next change's sign-off
    * - R56
-     - Lint shows only the unused tie of each bit, which is by design, and
-       the unread ``reg_wdata[31:24]`` of earlier releases.
+     - Lint shows only the unread stub of each bit, which is by design,
+       and the unread ``reg_wdata[31:24]`` of earlier releases.
      - Low
-     - A lint waiver on the two tie nets of the bit.
+     - A lint waiver on the stub nets.
      - Sign-off's ``design``
    * - R57
      - The simulator's kit models were kept under a name for the clock

@@ -8,12 +8,8 @@ module revision_bit #(
   output logic value
 );
 
-  // Both ties stay, and the one not read drives a stub net. A metal change
-  // moves the read net's loads to the other tie.
-  /* verilator lint_off UNUSEDSIGNAL */
-  (* keep *) logic tie_high;
-  (* keep *) logic tie_low;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic tie_high;
+  logic tie_low;
 
   TIEHIx1_ASAP7_75t_L u_tie_high (
     .H (tie_high)
@@ -23,6 +19,18 @@ module revision_bit #(
     .L (tie_low)
   );
 
-  assign value = VALUE ? tie_high : tie_low;
+  // The tie not read drives a stub net. A metal change moves the read
+  // net's loads to the other tie.
+  /* verilator lint_off UNUSEDSIGNAL */
+  if (VALUE) begin : g_high
+    (* keep *) logic stub_low;
+    assign value    = tie_high;
+    assign stub_low = tie_low;
+  end else begin : g_low
+    (* keep *) logic stub_high;
+    assign value     = tie_low;
+    assign stub_high = tie_high;
+  end
+  /* verilator lint_on UNUSEDSIGNAL */
 
 endmodule
