@@ -439,11 +439,13 @@ if {$step eq "model"} {
   # arcs take a guard of 0.25 ps: the chip's driver sees the model's
   # pin as one lumped load rather than the routed net, and that alone left
   # such an arc up to 0.07 ps optimistic against flat timing at SS. Their
-  # hold arcs take 1.5 ps: the scan inputs run far to their chains' first
-  # flops, and the scalar arc read up to 4.03 ps optimistic against flat
-  # timing at SS (scan_in[5]), where the other ports stayed within 1.4 ps.
+  # hold arcs take 2.65 ps: the scan inputs run far to their chains' first
+  # flops, and on release 1.5's layout the scalar arc without a guard read
+  # from 0.0 to 5.3 ps optimistic against flat timing at both grades
+  # (scan_in[7] at FF, scan_in[6] at SS). Release 1.2's 1.5 ps left
+  # scan_in[6] 3.8 ps optimistic.
   set bound_guard 0.25
-  set bound_hold_guard 1.5
+  set bound_hold_guard 2.65
   set bounded {}
   set statement ""
   set model_sdc [open $views/logs/${top}_${mode}_$corner.model.sdc]
