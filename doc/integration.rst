@@ -15,15 +15,18 @@ interface specification.
 
 The block contains eight lanes (``LANES = 8``), two ``fakeram_256x128``
 list buffers and eight ``fakeregfile_64x64`` framebuffers. Its outline is a
-246.24 x 123.12 um rectangle, long axis west to east, which release 1.4's
-netlist fills to 52.2% at the floorplan. The routed block of release 1.4
-holds 83,956 standard cells, of which synthesis made 71,903 (runs/16).
+246.24 x 123.12 um rectangle, long axis west to east, which release 1.5's
+netlist fills to 52.1% at the floorplan. The routed block of release 1.5
+holds 87,003 standard cells. Synthesis made 71,972 of them, and 2,220 are
+spare cells (runs/17).
 
-Release 1.4 is one layout for two speed grades of ``clk_core``: 1 GHz and
+Release 1.5 is one layout for two speed grades of ``clk_core``: 1 GHz and
 900 MHz. It is built to the 1 GHz constraints and signed off at both
-grades with the release bars from a clean clone (runs/16). Its function,
-outline, pins and register map are release 1.3's. The figures in these
-notes come from run 16 unless another run is named. Earlier releases are
+grades with the release bars from a clean clone (runs/17). It is a new
+layout of release 1.4's block that carries spare cells and a revision
+field for changes in the metal layers, and its function, outline, pins,
+register map and constraints are release 1.4's. The figures in these
+notes come from run 17 unless another run is named. Earlier releases are
 described in section 8, and section 12 lists what stays open.
 
 2 Ports and protocols
@@ -124,7 +127,7 @@ the counters are read. The block's clock insertion delay to its registers
 is part of the chip's clock balance, because the port budgets of section 4
 are measured from the clock's mean arrival at those registers. The
 ``clk_core`` insertion delay, the clock's mean arrival at the registers,
-is given below (runs/16). It is the same at both grades.
+is given below (runs/17). It is the same at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -135,12 +138,12 @@ is given below (runs/16). It is the same at both grades.
      - TT
      - FF
    * - ``clk_core`` insertion delay at the registers
-     - 284.0 ps
-     - 205.9 ps
-     - 169.1 ps
+     - 270.0 ps
+     - 195.1 ps
+     - 159.5 ps
 
-The sign-off run measured 17.8 ps of clock skew and 7.7 ps of skew at the
-port registers. Release 1.3's insertion delay was 272.6 ps at SS; the
+The sign-off run measured 23.9 ps of clock skew and 9.2 ps of skew at the
+port registers. Release 1.4's insertion delay was 284.0 ps at SS, and the
 chip's clock balance must follow the new figures.
 
 3.2 Modes
@@ -236,14 +239,14 @@ Every input is assumed to be driven by a ``BUFx4_ASAP7_75t_R``, and every
 output to drive a load of 10 fF. A stronger driver and a smaller load are
 safe. A weaker driver, a larger load or a longer wire must be buffered
 close to the pin or taken out of the budget outside. Inside the block,
-``east_ready`` ends at the east FIFO's state registers and at the enable
-of the east output register's clock gate, whose clock pin lies earlier in
-the tree than the registers'. These registers and the gate sit beside the
-east pins. Sign-off of release 1.4 leaves these paths 22.3 ps and 37.2 ps
-to spare at 1 GHz at SS with the grade's derates, and 111 ps more at
-900 MHz. Every other
-functional output comes from a register, and every other functional input
-is registered at the edge.
+``east_ready`` ends at the east FIFO's state registers, at the
+``east_first`` register and at the enable of the east output register's
+clock gate, whose clock pin lies earlier in the tree than the registers'.
+These registers and the gate sit beside the east pins. Sign-off of
+release 1.5 leaves the paths to the registers 33.5 ps and the path to the
+gate 59.6 ps to spare at 1 GHz at SS with the grade's derates, and 111 ps
+more at 900 MHz. Every other functional output comes from a register, and
+every other functional input is registered at the edge.
 
 5 Pins, layers and power
 ========================
@@ -308,9 +311,9 @@ The chip's grid connects to the M9 straps from above. The static IR drop
 limit of 3% per rail (18.9 mV at 0.63 V) is the block's own, measured from
 its M9 pins at the slow corner in ``func``. The drop of the chip's grid down
 to those pins adds to it and must fit the chip's share of the supply
-budget. The sign-off runs gave 1.48% (9.3 mV) at 1 GHz and 1.37% (8.6 mV) at
-900 MHz (runs/16), an estimate because it rests
-on the SRAMs' assumed power (section 7).
+budget. The sign-off runs gave 1.48% (9.3 mV) at 1 GHz and 1.36% (8.6 mV)
+at 900 MHz (runs/17), an estimate because it rests on the SRAMs' assumed
+power (section 7).
 
 6 Scan
 ======
@@ -319,12 +322,14 @@ Scan is full. Every flop but the two of each reset synchronizer is a
 mux-scan flop, and the flops form eight chains. Chain ``n`` runs from
 ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 hold the ``clk_core``
 flops and are balanced, and chain 7 holds the ``clk_reg`` flops. The chains
-hold 12,145 flops in all: chains 0 to 3 hold 1,713 flops each, chains 4
-to 6 hold 1,712 and chain 7 holds 157 (runs/16). The clock tree stage
-orders the flops of each chain by leaf clock net. The flops have inverting outputs, so a
-chain inverts its data once for each flop. ``scan_en`` also drives the test
-enable of every clock gate, so every gated flop shifts. The chip's test
-controller connects eight chains for each tile, 32 for four tiles.
+hold 12,305 flops in all: chains 0 and 1 hold 1,735 flops each, chains 2
+to 6 hold 1,734 and chain 7 holds 165 (runs/17). The 160 spare flops are
+among them, 8 of them in chain 7, and shift like any other flop. The
+clock tree stage orders the flops of each chain by leaf clock net. The
+flops have inverting outputs, so a chain inverts its data once for each
+flop. ``scan_en`` also drives the test enable of every clock gate, so
+every gated flop shifts. The chip's test controller connects eight chains
+for each tile, 32 for four tiles.
 
 7 SRAM models
 =============
@@ -348,22 +353,24 @@ the SHA-256 of every file of the hand-off, are kept in the repository, in
 files stay out of the repository, and the manifests identify them.
 Release 1.1 differs from release 1.0 in the Liberty models alone.
 
-Release 1.5 is the tape-out base: a new layout of release 1.4's block
+Release 1.5 is the tape-out base, a new layout of release 1.4's block
 that carries spare cells and a metal-programmable revision field
 (specification, section 16), so that a later change of function can be
 made in the metal and via layers alone. For the chip, the function, the
 register map, the ID (0x5241_0208), the cycle behaviour, the outline, the
-LEF, the pin map, the power pins and the constraints of both grades are
-those of release 1.4; the LEF and the pin map are equal byte for byte.
-The GDS, the netlists, the SPEF, the Liberty models and the clock-route
-report are new. The netlists hold 2,220 spare cells named
-``spare_<cluster>_<kind>_<index>``, whose outputs are open and whose
-inputs are tied, and 160 spare scan flops among the chains, which shift
-through them like any other flop; the chains keep their ports. The ID's
-revision byte comes from 16 tie cells under ``u_reg_block.u_revision``.
-A chip that timed release 1.4 replaces its Liberty, SDC and parasitic
-files and times again; its floorplan, routes to the pins and software
-stay as they are. The file names of the views are those of release 1.4.
+power pins and the constraints of both grades are those of release 1.4,
+and the LEF and the pin map are equal to release 1.4's byte for byte. The
+GDS, the netlists, the SPEF, the Liberty models and the clock-route
+report are new, and the SDCs differ from release 1.4's only in the
+registers that they name as the references of the port budgets. The
+netlists hold 2,220 spare cells in 80 clusters, named
+``spare_<cluster>_<kind>_<index>``, whose inputs are tied and whose
+outputs are open. The 160 spare flops among them sit in the scan chains
+(section 6). The ID's revision byte comes from 16 tie cells under
+``u_reg_block.u_revision``. A chip that timed release 1.4 replaces its
+Liberty, SDC and parasitic files and times again. Its floorplan, routes
+to the pins and software stay as they are, and the views keep release
+1.4's file names.
 
 Release 1.4 is a new layout with release 1.3's function, for two speed
 grades of ``clk_core``. For the chip, the outline, the LEF, the pin map,
@@ -474,7 +481,7 @@ The maximum transition is 90 ps on data nets and 60 ps on clock nets at
 the slow corner.
 
 The clock-route report of the sign-off layout gives the trunk wire below
-(runs/16).
+(runs/17).
 
 .. list-table::
    :header-rows: 1
@@ -486,15 +493,15 @@ The clock-route report of the sign-off layout gives the trunk wire below
      - M6 (um)
      - M7 (um)
    * - ``clk_core``
-     - 284
-     - 109.6
-     - 5,128.4
-     - 4,837.8
+     - 250
+     - 108.1
+     - 4,958.1
+     - 4,817.0
    * - ``clk_reg``
      - 2
-     - 0.8
-     - 34.8
-     - 12.3
+     - 1.7
+     - 62.3
+     - 21.5
 
 The trunk wire on M2 to M5 consists of short pieces within 3 um of the
 nets' own pins, which the report counts as the vias down to them. Its
@@ -536,7 +543,7 @@ against the register that carries the clock's mean arrival at that
 corner, so a timer reads it as it stands. Read with the hand-off netlist,
 the SPEF and the kit's Liberty, the twelve files reproduce the sign-off
 runs' worst setup and hold slack of each mode, corner and grade within
-1 ps (``make check-handoff-sdc``, runs/16). The derates act only in a timer's
+1 ps (``make check-handoff-sdc``, runs/17). The derates act only in a timer's
 on-chip-variation analysis, which OpenSTA uses by default.
 
 The kit's clock gate cells (``ICG*``) carry a condition on their falling
@@ -594,26 +601,26 @@ the hand-off netlist, SPEF and SDC, and through the two libraries in a
 top that holds the tile as one instance, with the same constraints, and
 compares the worst slack of each port and clock, for the libraries of
 each grade. Model less flat slack, in ps, positive where the models are
-optimistic, is below (runs/16). It is the same at both grades to 0.01 ps.
+optimistic, is below (runs/17). It is the same at both grades to 0.01 ps.
 
 .. code-block:: text
 
        arc                               ports   min, ps   max, ps  largest at
-   SS  input setup                         165     -0.69     -0.46  west_data[44]
-   SS  input hold                          174     -1.23      2.14  scan_in[6]
-   SS  clock to output, late               292      1.14      2.74  east_data[23]
-   SS  clock to output, early              292     -0.46      1.15  west_ready
-   TT  input setup                         165     -0.37     -0.26  west_data[93]
-   TT  input hold                          174     -1.37      1.82  scan_in[6]
-   TT  clock to output, late               292      0.73      1.20  east_data[136]
-   TT  clock to output, early              292     -0.38      0.65  west_ready
-   FF  input setup                         165     -0.23     -0.11  west_data[93]
-   FF  input hold                          174     -1.45      1.16  scan_in[7]
-   FF  clock to output, late               292      0.63      1.02  east_data[136]
-   FF  clock to output, early              292     -0.35      0.38  west_ready
-   SS  input setup, max_delay ports         10     -2.38     -0.17  scan_in[6]
-   TT  input setup, max_delay ports         10     -2.90     -0.19  scan_in[6]
-   FF  input setup, max_delay ports         10     -2.52     -0.22  scan_in[6]
+   SS  input setup                         165     -0.56     -0.30  east_ready
+   SS  input hold                          174     -2.57      2.65  scan_in[6]
+   SS  clock to output, late               292      1.00      2.60  east_first
+   SS  clock to output, early              292     -0.26      0.77  west_ready
+   TT  input setup                         165     -0.35     -0.10  east_ready
+   TT  input hold                          174     -2.58      2.12  scan_in[7]
+   TT  clock to output, late               292      0.57      1.13  east_data[23]
+   TT  clock to output, early              292     -0.29      0.38  west_ready
+   FF  input setup                         165     -0.17     -0.02  east_ready
+   FF  input hold                          174     -2.65      1.46  scan_in[7]
+   FF  clock to output, late               292      0.50      0.93  east_data[23]
+   FF  clock to output, early              292     -0.23      0.20  east_data[23]
+   SS  input setup, max_delay ports         10     -4.07     -0.17  scan_in[6]
+   TT  input setup, max_delay ports         10     -3.93     -0.20  scan_in[6]
+   FF  input setup, max_delay ports         10     -3.68     -0.23  scan_in[6]
 
 Release 1.0's single-arc models gave the early clock to output up to
 +101.27 ps at SS and +44.10 ps at FF (``east_first``), and the bounded
@@ -621,16 +628,18 @@ ports from -503.61 to +228.60 ps at SS (runs/11). Release 1.1's models
 stayed within 2.74 ps (runs/12).
 
 Every port without a bound lies within 3 ps of flat timing either way.
-The largest optimistic difference is the late clock to output of
-``east_data[23]`` (+2.74 ps at SS), which was not traced further. A
-Liberty pin carries the routed net behind it as one lumped load, which
-alone left a bounded port's setup arc up to 0.07 ps optimistic, so each
-of those arcs takes a guard of 0.25 ps, and none is optimistic. The hold
-arcs of the bounded ports take a guard of 1.5 ps: the scan inputs run far
-to their chains' first flops, and without it the scalar hold arc of
-``scan_in[5]`` read 4.03 ps optimistic at SS in release 1.2, where every
-other port stayed within 1.4 ps. The hold of ``scan_in[6]`` now reads
-2.14 ps optimistic at SS.
+The largest optimistic differences are the hold of ``scan_in[6]``
+(+2.65 ps at SS) and the late clock to output of ``east_first``
+(+2.60 ps at SS). A Liberty pin carries the routed net behind it as one
+lumped load, which alone left a bounded port's setup arc up to 0.07 ps
+optimistic, so each of those arcs takes a guard of 0.25 ps, and none is
+optimistic. The hold arcs of the bounded ports take a guard of 2.65 ps,
+set on this layout. The scan inputs run far to their chains' first
+flops, and without a guard their scalar hold arcs read 0.0 to 5.3 ps
+optimistic at both grades (``scan_in[7]`` at FF, ``scan_in[6]`` at SS).
+With the guard they lie within 2.65 ps of flat timing either way.
+The guard of 1.5 ps that releases 1.2 to 1.4 took left ``scan_in[6]``
+3.8 ps optimistic on this layout.
 
 The ports that the SDC bounds by ``set_max_delay -ignore_clock_latency``,
 ``core_rst_n`` and ``scan_in[*]``, carry the bound in their setup arcs: a
@@ -638,7 +647,7 @@ timer that checks such an arc against the clock's period finds the slack
 that the bound leaves, measured from the clock's edge at the tile's clock
 pin. The bound is one ``clk_core`` period of the grade. The room that
 each bound leaves the chip's own path to the port, flat and through the
-models, at SS / TT / FF (runs/16):
+models, at SS / TT / FF (runs/17):
 
 .. list-table::
    :header-rows: 1
@@ -652,46 +661,46 @@ models, at SS / TT / FF (runs/16):
    * - ``core_rst_n``
      - ``clk_core``
      - 1 GHz
-     - 581.17 / 705.19 / 757.75
-     - 580.29 / 704.61 / 757.29
+     - 576.71 / 698.56 / 749.84
+     - 575.97 / 698.00 / 749.45
    * - ``core_rst_n``
      - ``clk_core``
      - 900 MHz
-     - 692.17 / 816.19 / 868.75
-     - 691.29 / 815.61 / 868.29
+     - 687.71 / 809.56 / 860.84
+     - 686.97 / 809.00 / 860.45
    * - ``core_rst_n``
      - ``clk_reg``
      - 1 GHz
-     - 760.53 / 835.00 / 868.13
-     - 760.35 / 834.82 / 867.91
+     - 722.53 / 804.23 / 839.71
+     - 722.36 / 804.03 / 839.48
    * - ``core_rst_n``
      - ``clk_reg``
      - 900 MHz
-     - 871.53 / 946.00 / 979.13
-     - 871.35 / 945.82 / 978.91
+     - 833.53 / 915.23 / 950.71
+     - 833.36 / 915.03 / 950.48
    * - ``scan_in[0]`` to ``[6]``, the least
      - ``clk_core``
      - 1 GHz
-     - 817.78 / 880.73 / 909.80
-     - 817.56 / 880.50 / 909.56
+     - 779.18 / 855.48 / 890.58
+     - 778.96 / 855.26 / 890.34
    * - ``scan_in[0]`` to ``[6]``, the least
      - ``clk_core``
      - 900 MHz
-     - 928.78 / 991.73 / 1,020.79
-     - 928.56 / 991.50 / 1,020.56
+     - 890.18 / 966.48 / 1,001.58
+     - 889.96 / 966.26 / 1,001.34
    * - ``scan_in[7]``
      - ``clk_reg``
      - 1 GHz
-     - 918.24 / 944.10 / 957.19
-     - 918.03 / 943.87 / 956.95
+     - 916.05 / 942.30 / 955.95
+     - 915.83 / 942.07 / 955.72
    * - ``scan_in[7]``
      - ``clk_reg``
      - 900 MHz
-     - 1,029.24 / 1,055.10 / 1,068.19
-     - 1,029.03 / 1,054.87 / 1,067.95
+     - 1,027.05 / 1,053.30 / 1,066.95
+     - 1,026.83 / 1,053.07 / 1,066.72
 
 The models' room is the smaller at every port and corner, by 0.17 to
-2.90 ps.
+4.07 ps.
 
 Three things remain for the chip to constrain itself:
 
@@ -706,7 +715,7 @@ Three things remain for the chip to constrain itself:
   ``clk_core`` and ``clk_reg`` as asynchronous does not time these arcs,
   and must bound its own path from the ``clk_core`` register that drives
   ``core_rst_n`` with ``set_max_delay -ignore_clock_latency`` of the room
-  above (at SS 760.4 ps at 1 GHz and 871.4 ps at 900 MHz). The port's
+  above (at SS 722.4 ps at 1 GHz and 833.4 ps at 900 MHz). The port's
   input delay of at most 150 ps (section 3.3) already meets it.
 * The arcs carry the derates, so the tile's instances take a cell derate
   of 1.0 (section 8.2), and the chip's clock uncertainties are added to
@@ -736,8 +745,8 @@ in the same way.
 9 Results
 =========
 
-The sign-off figures of release 1.4 at both grades are below (runs/16).
-Slack is in ps at SS, TT and FF; hold is the same at both grades.
+The sign-off figures of release 1.5 at both grades are below (runs/17).
+Slack is in ps at SS, TT and FF, and hold is the same at both grades.
 
 .. list-table::
    :header-rows: 1
@@ -748,33 +757,33 @@ Slack is in ps at SS, TT and FF; hold is the same at both grades.
      - TT
      - FF
    * - Setup slack, ``func``, 1 GHz
-     - +22.3
-     - +150.8
-     - +169.2
+     - +33.5
+     - +138.5
+     - +158.3
    * - Setup slack, ``func``, 900 MHz
-     - +133.3
-     - +261.8
-     - +280.2
+     - +144.5
+     - +249.5
+     - +269.3
    * - Setup slack, ``shift``, 1 GHz bounds
-     - +279.3
-     - +450.3
-     - +522.6
+     - +259.9
+     - +430.3
+     - +505.9
    * - Setup slack, ``shift``, 900 MHz bounds
-     - +390.3
-     - +561.3
-     - +633.6
+     - +370.9
+     - +541.3
+     - +616.9
    * - Hold slack
-     - +20.8
-     - +12.7
-     - +7.0
+     - +21.6
+     - +11.6
+     - +6.6
 
 The block's own timing check of the grade on the extracted layout gave
-+21.0 ps of setup slack at 1 GHz and +132.0 ps at 900 MHz at SS, and
-+7.1 ps of hold slack at FF, with a worst clock transition of 51.6 ps and
-a worst data transition of 84.3 ps at SS. The power on the bench's
-sustained workload is 93.8 mW at 1 GHz and 86.5 mW at 900 MHz, of which
-63.7 and 59.1 mW are in the SRAMs, an estimate (section 7); release 1.3
-drew 85.8 mW at 900 MHz. The throughput is 0.9998 of the rule at 1 GHz
++29.0 ps of setup slack at 1 GHz and +140.0 ps at 900 MHz at SS, and
++6.7 ps of hold slack at FF, with a worst clock transition of 51.5 ps and
+a worst data transition of 84.8 ps at SS. The power on the bench's
+sustained workload is 94.0 mW at 1 GHz and 86.7 mW at 900 MHz, of which
+63.7 and 59.1 mW are in the SRAMs, an estimate (section 7). Release 1.4
+drew 93.8 and 86.5 mW. The throughput is 0.9998 of the rule at 1 GHz
 and 0.9999 at 900 MHz, and a tile's last beat leaves 84 cycles after its
 last record is accepted at both grades, against a limit of 96.
 
@@ -832,12 +841,14 @@ The block has the known misses and open items below.
 
    * - Item
      - Reason
-   * - The 1 GHz grade's setup margin is 2.3 ps over its goal
-     - Sign-off reads +22.3 ps at SS against the goal of +20 ps. The worst
-       path runs from ``east_ready`` to the east queue's fill count and
-       carries a 41 ps hold cell on a branch that it shares with a hold
-       path (runs/16). The chip's own ``east_ready`` path must keep to its
-       560 ps budget.
+   * - The ``east_ready`` path keeps four hold cells at 1 GHz
+     - Its worst path, to ``u_east_if.first_q``, reads +30.8 ps at SS by
+       ``make path-families`` and carries four hold cells, 115.6 ps in
+       all, on the gates that it shares with the short paths from
+       ``east_ready`` into the east interface's registers (runs/17,
+       section 4). Sign-off reads +33.5 ps against the goal of +20 ps.
+       The chip's own ``east_ready`` path must keep to its 560 ps
+       budget.
    * - About 5,000 inverters stand behind the flops' QN outputs
      - The kit's scan flop has only a QN output, and the proofs pair
        registers by value. Registers that copy one another alternate in
@@ -851,14 +862,14 @@ The block has the known misses and open items below.
      - A stuck framebuffer read enable and a stuck lane clock-gate enable
        change the power alone, and no port shows them. A counter-read state
        bit differs only when ``reg_req`` falls before ``reg_ack``, which the
-       interface forbids (runs/16, design review R28, R29 and R39).
-   * - 2,089 of the 38,177 compare points between the final netlist and
+       interface forbids (runs/17, design review R28, R29 and R39).
+   * - 2,091 of the 38,286 compare points between the final netlist and
        the RTL rest on random cycles
      - The equivalence check settled them by 20,000 random cycles, not by
-       a proof (runs/16).
+       a proof (runs/17).
    * - The crossing check took the two crossings of kind ``other`` from
        ``core_rst_n`` as listed
-     - It did not verify them, and it searched ``func`` alone (runs/16).
+     - It did not verify them, and it searched ``func`` alone (runs/17).
    * - Behaviour after a core reset is shown only in part
      - The testbench cannot see which framebuffer half the first tile after
        a core reset uses, and shows it only through the image. In release
@@ -866,17 +877,18 @@ The block has the known misses and open items below.
        because they count only in RECORDS_ACCEPTED; release 1.3 counts
        them in REALIGN_DISCARDED, whose 32-bit wrap the bench does not
        reach.
-   * - The Liberty models differ from flat timing by up to 2.74 ps
-     - The late clock to output of ``east_data[23]`` reads 2.74 ps
-       optimistic at SS and the hold of ``scan_in[6]``, with its guard,
-       2.14 ps, within the 3 ps of the model comparison, at both grades
-       (section 8.1, runs/16).
+   * - The models' scan-input hold arcs take a guard of 2.65 ps
+     - The guard was set on this layout, where the arcs without it read
+       0.0 to 5.3 ps optimistic. With it they lie within 2.65 ps of flat
+       timing either way, inside the 3 ps of the model comparison, at both
+       grades (section 8.1, runs/17).
    * - Release 1.3 read the core reset at the root of its tree
      - Its ECO's new gates loaded the output of the reset's test-mode
        multiplexer, which took about 110 ps off the room of ``core_rst_n``
-       and off the setup slack of ``shift`` (runs/15). Release 1.4 is a
-       new layout of the merged RTL and does not carry this. The ECO
-       stage's step to a nearer copy of a net still follows buffers only.
+       and off the setup slack of ``shift`` (runs/15). Releases 1.4 and
+       1.5 are new layouts of the merged RTL and do not carry this. The
+       ECO stage's step to a nearer copy of a net still follows buffers
+       only.
    * - The bounds on ``core_rst_n`` and ``scan_in`` hold from the tile's
        clock pin
      - They are carried for a launching register clocked no earlier than
@@ -889,3 +901,8 @@ The block has the known misses and open items below.
    * - No own script repeats the skew and insertion delay at the port
        registers or the utilization
      - The sign-off command's clocks and placement checks judge them.
+   * - No metal-only change has yet been made on the base
+     - The use of the spares, the scan shift of a changed layout and
+       sign-off's ``[frozen]`` comparison with ``keep = ["base_layers",
+       "pins", "outline"]`` against this base are not yet shown
+       (specification, section 16.7).

@@ -187,9 +187,37 @@ cells mean that the stage did not produce the figure.
      - 0
      - 0
      - 12,509
+   * - 17 tape-out base, first layout with spares
+     - ``836a3c8``
+     - routed; the flow's timing after the ECO stage at 1 GHz
+     - +25.7
+     - 0
+     - +6.8
+     - 0
+     - 0
+     -
+   * - 17 hold repair off setup paths at the tree stage
+     - ``f7faed5``
+     - sign-off of both grades (record run, full), PASS at both grades
+     - +28.2
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 12,792
+   * - 17 release 1.5, the tape-out base (1 GHz figures)
+     - ``02889d4``
+     - sign-off of both grades with the release bars from one clean clone
+     - +33.5
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 12,801
 
-The layout picture ``layout.png`` shows the routed layout of run 16,
-release 1.4, and ``15_eco_layout.png`` the placed cells of run 15's ECO
+The layout picture ``layout.png`` shows the routed layout of run 17,
+release 1.5, ``17_spares.png`` its spare cells alone over the outline and
+the SRAMs, and ``15_eco_layout.png`` the placed cells of run 15's ECO
 layout with the cells that the ECO added in red. The first and second
 rows of run 16 are layouts that the record describes; their WNS is the
 flow's at the tree stage and sign-off's at 1 GHz.
