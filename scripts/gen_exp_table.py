@@ -5,8 +5,12 @@
 """Write rtl/exp_table.sv, the lane's table of exp(-E).
 
 Entry idx covers E = 4*idx .. 4*idx+3 (E in units of 1/256) and holds
-256*exp(-(4*idx + 2)/256) rounded half up to 8 bits. Indexes above 355
-(E of 1424 and more) read 0, and the lane drops those pixels anyway.
+the 12-bit value EXP_TABLE[idx] of exp(-(4*idx + 2)/256) (specification,
+section 3.3): 16 times 256*exp(...) rounded half up for idx below 178, and
+4096*exp(...) rounded half up from 178 to 355. Each value has at most 8
+significant bits, so the table stores those bits and whether they are the
+upper eight (coarse, idx < 178) or the lower eight (fine) of the 12. Indexes
+above 355 (E of 1424 and more) read 0, and the lane drops those pixels.
 """
 
 import argparse
@@ -14,15 +18,20 @@ import decimal
 import pathlib
 
 ENTRIES = 356
+FINE_FIRST = 178
 RULE = "// " + "-" * 76
 
 
 def entry(index):
+    """The stored 8 bits of entry index: 256*exp or 4096*exp, rounded."""
     # Decimal keeps the rounding exact near .5, which binary floats may not.
     decimal.getcontext().prec = 50
     exponent = decimal.Decimal(-(4 * index + 2)) / 256
-    value = 256 * exponent.exp()
-    return int(value.to_integral_value(rounding=decimal.ROUND_HALF_UP))
+    scale = 4096 if index >= FINE_FIRST else 256
+    value = int((scale * exponent.exp()).to_integral_value(rounding=decimal.ROUND_HALF_UP))
+    if not 0 < value < 256:
+        raise SystemExit("entry %d does not fit 8 bits: %d" % (index, value))
+    return value
 
 
 def render():
@@ -33,8 +42,13 @@ def render():
         "",
         "module exp_table (",
         "  input  logic [8:0] index,",
-        "  output logic [7:0] value",
+        "  output logic [7:0] value,",
+        "  output logic       fine",
         ");",
+        "",
+        "  // value is the upper 8 of the 12 bits of EXP_TABLE[index] where fine is",
+        "  // 0, and the lower 8 where fine is 1 (index %d to %d)" % (FINE_FIRST, ENTRIES - 1),
+        "  assign fine = (index >= 9'd%d);" % FINE_FIRST,
         "",
         "  always_comb begin",
         "    case (index)",
