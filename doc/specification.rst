@@ -305,17 +305,27 @@ Lane ``(i, j)`` completes the exponent and forms alpha.
     E      = max(X_i + Y_j + UD, 0)
     drop when E >= 1424
     idx    = floor(E / 4)                      0 to 355
-    ev     = EXP_TABLE[idx]
-    alpha8 = floor(opacity * ev / 256)         0 to 253
-    drop when alpha8 < 2
+    ev     = EXP_TABLE[idx]                    12 bits
+    p      = opacity * ev
+    drop when p < 4096
+    alpha8 = floor((p + 2048) / 4096)          1 to 253
     ca_ch  = floor(color_ch * alpha8 / 16)     ch = r, g, b
 
-    EXP_TABLE[n] = floor(256 exp(-(4n + 2) / 256) + 0.5)
+    EXP_TABLE[n] = 16 floor(256 exp(-(4n + 2) / 256) + 0.5)    n < 178
+    EXP_TABLE[n] = floor(4096 exp(-(4n + 2) / 256) + 0.5)      178 <= n <= 355
 
-The first entries are 254, 250 and 246, and entry 355 is 1. The RTL holds
-the table as a case statement, ``rtl/exp_table.sv``, which
-``scripts/gen_exp_table.py`` generates from this formula. ``ca`` does not
-depend on ``T`` and is formed one stage before the update.
+``ev`` is ``exp(-E)`` in units of 1/4096 and the opacity is in units of
+1/255, so ``p < 4096`` is an alpha below 1/255 of the table's value, and
+``alpha8`` is ``p / 4096`` rounded to the nearest step of 1/256. The first
+entries are 4064, 4000 and 3936, entry 177 is 256, entry 178 is 252 and
+entry 355 is 16. Each entry has at most 8 significant bits: the upper
+eight of the 12 below entry 178 and the lower eight from there on. The RTL
+holds those 8 bits and a flag that tells which, as a case statement
+(``rtl/exp_table.sv``) that ``scripts/gen_exp_table.py`` generates from the
+formula. The lane multiplies the opacity by the 8 bits and rounds the
+product at bit 8 or bit 12 by the flag, which gives the same ``alpha8``
+and drop. ``ca`` does not depend on ``T`` and is formed one stage before
+the update.
 
 3.4 Blend update
 ----------------
@@ -378,8 +388,8 @@ exponential at the centre of its step. The table ends at
 1/255 = 0.00392. It therefore has 356 entries.
 
 The cap of alpha at 0.99 holds by construction. ``ev`` is at most
-254 and the opacity at most 255, so ``alpha8`` is at most 253, which is
-0.988. The lanes have no clamp.
+4064 and the opacity at most 255, so ``p`` is at most 1,036,320 and
+``alpha8`` at most 253, which is 0.988. The lanes have no clamp.
 
 The saturation threshold resets to 8, which is 1/256. Once ``T`` is below
 that, the rest of the list could add at most ``255 * 8 / 2048``, about
@@ -400,13 +410,20 @@ decoded inputs.
 * ``UD`` is floored to 1/256.
 * In all, ``E`` errs by less than ``3/256 + 0.0159 = 0.0276``, a relative
   error below 2.8% in ``exp(-E)``.
-* The table differs from ``256 exp(-E)`` by at most 2.3/256, largest near
-  ``E = 0`` where entry 0 is 254.
-* ``alpha8`` is truncated to 1/256. An alpha survives only when
-  ``opacity * ev >= 512``, which at full opacity needs ``ev >= 3`` and
-  ``E < 4.625``. Entries 296 to 355 can therefore only give dropped alphas,
-  and a contribution with alpha between 1/255 and about 0.0098 is lost. It
-  would have changed the pixel by at most 2.5 levels.
+* Below entry 178 the table differs from ``4096 exp(-E)`` by at most
+  36.5/4096 (2.3/256), largest near ``E = 0`` where entry 0 is 4064. From
+  entry 178 on it differs by at most 3.4% of ``exp(-E)``, largest at the
+  last entries, which hold 16.
+* The cut is exact on the table's value. Against the alpha of the exact
+  ``E``, ``opacity exp(-E) / 255``, every alpha below 0.969/255 is dropped
+  and every alpha from 1.028/255 on is kept. These bounds come from the
+  table alone, taken over every opacity and every ``E`` of each entry's
+  step. With the error of ``E`` above they widen to 0.94/255 and
+  1.06/255.
+* ``alpha8 / 256`` stands for an alpha of ``alpha8 / 255``, so a kept
+  alpha is blended 0.4% low. It is rounded to the nearest 1/256, which
+  adds at most 1/512, and carries the table's error times the opacity. A
+  kept alpha at the cut, 1/255, is blended as 1/256.
 * Each update truncates ``T`` by less than 1/2048 and each colour sum by
   less than 1/256 of a level, and the truncation of ``ca`` costs less than
   1/16 of a level times ``T``.
@@ -891,11 +908,13 @@ starts is sent by the next transfer.
 
 The handshake survives a reset of either side alone:
 
-* A register reset sets the toggle to 0 and the bus to the reset values at
-  the same edge. If the core's acknowledge is 1, the core sees a
-  difference and takes the bus, which already holds the reset values. When
-  the reset ends, the register block sends the reset values once more.
-  Either way the core ends on the values that a read returns.
+* A register reset sets the toggle to 0. A toggle of 1 returns to 0 at the
+  first edge of the reset, and the bus takes the reset values at that
+  edge. A toggle already at 0 leaves the bus with the last transfer's
+  values. If the core's acknowledge is 1, the core sees a difference and
+  takes the bus. When the reset ends, the register block sends the reset
+  values once more. Either way the core ends on the values that a read
+  returns.
 * During a core reset the acknowledge follows the synchronized toggle, so
   every transfer counts as finished and the register block sends pending
   writes at once. The reset marks the configuration invalid, and
@@ -906,14 +925,11 @@ The handshake survives a reset of either side alone:
 * The synchronizers have no reset. They show the other side's level at all
   times, including the first cycles after their own domain's reset, and no
   gate sits in front of a first stage.
-* A held bus changes only at the start of a transfer or at a register
-  reset, at least one ``clk_reg`` period after the last start. Outside a
-  core reset the core takes a bus within five ``clk_core`` periods of its
-  toggle's flip, well before it can change. The exception is a bus loaded
-  during a core reset and taken when that reset ends. A register reset
-  asserted at that moment can change the bus while it is taken, and the
-  core then takes the reset values once the toggle's return to 0 reaches
-  it, within five ``clk_core`` periods.
+* The bus changes only at an edge that flips the toggle, which is the
+  start of a transfer or the first edge of a register reset that finds the
+  toggle at 1. Two such edges are at least one ``clk_reg`` period apart.
+  The core takes a bus within five ``clk_core`` periods of its toggle's
+  flip, in reset or out of it, well before the bus can change again.
 
 The delays that follow from this at the ports are given in the interface
 specification, section 8.
@@ -929,16 +945,22 @@ request. The read completes with ``cnt_data`` when the synchronized
 acknowledge equals the request. It completes with 0 at once when the
 synchronized ``core_in_reset`` is high at its start or while it waits.
 
-A register reset sets the request to 0. If the core's acknowledge is 1,
-the core answers with a snapshot that is not read, which makes the channel
-idle again. A read that finds the channel busy waits for this before it
-starts. A core reset clears the acknowledge and ``cnt_data``. A read in
-flight then completes with 0, either through ``core_in_reset`` or because
-the cleared acknowledge or a snapshot taken after the reset completes it,
-or it completes with the value that the core took before the reset. A
-minimum core reset of four ``clk_core`` cycles is shorter than a
-``clk_reg`` period and may pass unseen by the ``core_in_reset``
-synchronizer. The outcome is then still one of these two.
+``cnt_select`` and ``cnt_data`` change only at an edge that flips their
+qualifier, in reset as well. A register reset sets the request to 0, and
+``cnt_select`` takes 0 at the same edge when the request was 1. If the
+core's acknowledge is 1, the core answers with a snapshot that is not
+read, which makes the channel idle again. A read that finds the channel
+busy waits for this before it starts.
+
+During a core reset the acknowledge follows the synchronized request, and
+``cnt_data`` takes 0 at each edge at which the two differ. A request that
+reaches the core during its reset is therefore answered with 0, and a
+snapshot that the core took before the reset stays on the bus. A read in
+flight completes with 0, through ``core_in_reset`` or through that answer,
+or with the snapshot taken before the reset. A minimum core reset of four
+``clk_core`` cycles is shorter than a ``clk_reg`` period and may pass
+unseen by the ``core_in_reset`` synchronizer. The outcome is then still
+one of these two. The channel is idle when a core reset ends.
 
 9 Test
 ======
