@@ -123,11 +123,12 @@ between them is inside the block.
      - Setup 300 ps, hold 8 ps
 
 Both clocks enter at the north edge centre. ``clk_core`` must run whenever
-the counters are read. The block's clock insertion delay to its registers
-is part of the chip's clock balance, because the port budgets of section 4
-are measured from the clock's mean arrival at those registers. The
-``clk_core`` insertion delay, the clock's mean arrival at the registers,
-is given below (runs/17). It is the same at both grades.
+the counters are read. At other times it may stop. The block's clock
+insertion delay to its registers is part of the chip's clock balance,
+because the port budgets of section 4 are measured from the clock's mean
+arrival at those registers. The ``clk_core`` insertion delay, the clock's
+mean arrival at the registers, is given below (runs/17). It is the same at
+both grades.
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +162,7 @@ The block has two modes, set by the pins below.
    * - ``func``
      - Both held low
      - Normal operation. The scan ports carry no function, and each
-       ``scan_out`` is constant.
+       ``scan_out`` is 0.
    * - ``shift``
      - Both held high
      - Scan shift with both clocks at 100 MHz. The reset synchronizers are
@@ -823,12 +824,15 @@ range in the chip's register decode.
 A tile carries no screen position. Tiles leave a block in the order in
 which their records arrived, so the compositor places each tile by the
 order in which the sort unit sent it to that block. Neither the sort unit
-nor the compositor needs to be reset with a tile. After a core reset of
-one tile, the tile discards records until the next one with
-``tile_start`` set, and the compositor restarts its beat count on the
-next beat with ``east_first`` high and drops the short tile. From release
-1.3, ``REALIGN_DISCARDED`` (0x28) tells software how many records the
-tile discarded so since its last core reset.
+nor the compositor needs to be reset with a tile. A core reset loses every
+tile in flight, and the ports do not show how many, so the compositor
+cannot place the tiles that follow by their order, and the frame in
+progress is redrawn from its first tile. After a core reset of one tile,
+the tile discards records until the next one with ``tile_start`` set, and
+the compositor restarts its beat count on the next beat with
+``east_first`` high and drops the short tile. From release 1.3,
+``REALIGN_DISCARDED`` (0x28) tells software how many records the tile has
+discarded since its last core reset.
 
 12 Open items
 =============

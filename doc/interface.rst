@@ -472,15 +472,16 @@ The counters are 32 bits wide and wrap. They count the events below on
        realigns after a core reset (section 3.3). Such records also count
        in RECORDS_ACCEPTED.
 
-An event reaches its counter a few ``clk_core`` cycles after it happens. A
-counter read returns the count at the ``clk_core`` edge that takes its
-snapshot, which lies between ``E + 1`` and ``E + 2``. The counts are
-therefore exact once traffic has been idle for a few cycles. Each read
-takes its own snapshot, and two reads do not give a consistent pair. How
-the subtiles of a tile split between issued, skipped and discarded records
-depends on how soon the saturation flags reach the issue logic. For every
-record that is not discarded, the subtiles issued and skipped add up to the
-bits set in its mask.
+A snapshot taken at a ``clk_core`` edge counts the events of every edge up
+to the third before it. A counter read returns the count at the
+``clk_core`` edge that takes its snapshot, which lies between ``E + 1``
+and ``E + 2``. The counts are therefore exact once traffic has been idle
+for a few cycles. Each read takes its own snapshot, and two reads do not
+give a consistent pair. How the subtiles of a tile split between issued,
+skipped and discarded records depends on how soon the saturation flags
+reach the issue logic (specification, section 4.3). For every record that
+is not discarded, the subtiles issued and skipped add up to the bits set
+in its mask.
 
 7 Outcome of accesses
 =====================
@@ -537,9 +538,11 @@ such as 0x05 is unmapped although it lies inside BACKGROUND's word.
 The core keeps its own copy of BACKGROUND and SAT_THRESHOLD, which the
 register block sends over the clock crossing after every write. A tile
 uses the configuration that the core holds when the tile claims its
-framebuffer half, which is when its first record starts to issue. The tile
-keeps it for all its records and for its drain, so a tile never mixes two
-configurations.
+framebuffer half, which is when its first record starts to issue. This is
+at the earliest six ``clk_core`` edges after that record is transferred
+west, and at least 16 edges before the tile's first beat is transferred
+east. The tile keeps the configuration for all its records and for its
+drain, so a tile never mixes two configurations.
 
 For a write acknowledged at edge ``W`` (the edge at which ``reg_ack``
 rises), the order with the tiles is as follows:
@@ -561,7 +564,8 @@ The bound of four periods holds outside a core reset and covers a
 transfer already in flight at the write. That transfer's acknowledge has
 passed the register block's synchronizer by ``W + 2``, the new transfer
 starts at ``W + 3``, and the core takes it within four ``clk_core``
-periods plus one crossing (5.6 ns at 900 MHz, 5.0 ns at 1 GHz).
+periods plus one crossing (5.6 ns at 900 MHz, 5.0 ns at 1 GHz). When
+``clk_core`` is stopped at ``W``, the bound counts from its restart.
 
 8.2 After a register reset
 --------------------------
@@ -810,4 +814,4 @@ flops and chain 7 the ``clk_reg`` flops. The flops have inverting outputs,
 so a chain inverts its data once for each flop, and each chain's length is
 given by the scan report in runs/. With ``test_mode`` high the reset
 synchronizers are bypassed, and the reset pins act on the flops directly.
-In ``func``, each ``scan_out`` is constant.
+In ``func``, each ``scan_out`` is 0.

@@ -203,8 +203,9 @@ where signed.
      - Colour levels
 
 Each framebuffer word holds one pixel, laid out as follows. The word is
-written under mask, and bits 63:60 are never written and are ignored on
-read.
+written under mask (a mask bit of 1 writes its bit), and a read's data is
+valid after the edge that samples its address. Bits 63:60 are never
+written and are ignored on read.
 
 .. list-table::
    :header-rows: 1
@@ -503,12 +504,18 @@ with ``sat`` set sets the flag, and the flags of a half are cleared when
 its drain ends. A subtile is saturated when its 16 flags are set, and the
 half is all saturated when all 256 are.
 
-The flags reach setup after a pipeline delay, and that delay changes only
-cycle counts, never the image. The image rests on each lane's own check of
-``T`` against the threshold, and a saturated pixel is left unchanged
-whether or not its subtile was masked. The same delay decides how the
-subtiles of a record split between issued, skipped and discarded, so those
-counters are not predicted exactly by the reference model.
+The flags reach setup after a pipeline delay. A record sees the saturation
+that a slot reports when its first slot comes 16 or more slots after that
+slot, and not earlier. Holes count among these slots. The delay changes
+only cycle counts, never the image. The image rests on each lane's own
+check of ``T`` against the threshold, and a saturated pixel is left
+unchanged whether or not its subtile was masked.
+
+The same delay decides how the subtiles of a record split between issued,
+skipped and discarded. The reference model applies it and gives these
+counts exactly when it is given the holes ahead of each record. The holes
+depend on when records arrive at the west port, so the counters are not
+predicted from the records alone.
 
 4.4 Fresh flags
 ---------------
@@ -605,9 +612,10 @@ The worst update-stage path of the placed design is recorded in runs/02.
 The specification's latency limit is 96 cycles from a tile's last record
 accepted west to that tile's last beat east. It applies with
 ``east_ready`` high and nothing ahead or behind, even when the last
-Gaussian covers all 16 subtiles. Nothing ahead means that no earlier
-record, of this tile or another, is waiting to issue or issuing when the
-last record is accepted, however long ago the earlier records arrived.
+Gaussian covers all 16 subtiles. Nothing ahead means that, when the last
+record is accepted, no earlier record of this tile or another is waiting
+to issue or issuing, and every earlier tile has been read by its drain,
+however long ago the earlier records arrived.
 
 The budget below follows the slot timing of section 5 for that case, with
 the last record transferred west at edge ``A``.
@@ -659,8 +667,9 @@ latency run measures the figure, see runs/.
 The rule for throughput is ``max(1, 2k)`` cycles for every record plus 32
 cycles for every tile, where ``k`` is the number of subtiles that the
 reference model issues for the record (0 for a discarded record). For that
-count the model sees the saturation of all earlier records of the tile
-without delay.
+count the model sees saturation with the delay of section 4.3, and it
+takes the records of a tile in consecutive slots, with no holes between
+them.
 
 The rule follows from the framebuffer read port, which serves one issued
 group or one drain read a cycle. A record takes ``2k`` slots, or one slot
@@ -1002,7 +1011,7 @@ The modes are listed below.
 The scan ports have budgets in ``shift`` alone, 5.0 ns each way, half the
 shift period as on the register port. In ``func`` the scan inputs reach
 only the flops' scan pins, and each ``scan_out`` is gated by ``scan_en``,
-so it is constant.
+so it is 0.
 
 10 Floorplan
 ============

@@ -141,7 +141,7 @@ reason = "the colour sums stay at or below 65,280 (specification, section 3.6), 
 [[coverage.exclude]]
 module = "perf_counters"
 text   = ["default: selected_count = 32'd0;"]
-reason = "cnt_select is formed only from the counter addresses 0x10 to 0x24, so it carries codes 0 to 5 and never reaches the default arm"
+reason = "cnt_select is formed only from the counter addresses 0x10 to 0x28, so it carries codes 0 to 6 and never reaches the default arm"
 
 [[coverage.exclude]]
 module = "east_if"
