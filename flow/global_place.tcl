@@ -61,6 +61,61 @@ global_placement -routability_driven -density 0.60
 connect_supplies
 
 # ----------------------------------------------------------------------------
+# Reset gates of the port outputs
+# ----------------------------------------------------------------------------
+
+# core_rst_n forces west_ready and east_valid low, and both gates take the
+# pin through one shared cell. Anywhere between the two edges gives that
+# cell the same wire length, and placed 95 um east of the pin it left
+# 280 um of wire on the path to west_ready, which then missed setup by
+# 24 ps at the tree stage. A cell on the pin's net that drives the gates of
+# both ports is therefore moved beside the pin, and each gate beside its
+# port, which it drives alone.
+set reset_pin   [$block findBTerm core_rst_n]
+set gate_insts  {}
+foreach port {west_ready east_valid} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend gate_insts [[$iterm getInst] getName]
+    }
+  }
+}
+set pin_box [$reset_pin getBBox]
+set moved   0
+foreach iterm [[$reset_pin getNet] getITerms] {
+  set inst [$iterm getInst]
+  foreach output [$inst getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set loads [lmap load [[$output getNet] getITerms] {set name [[$load getInst] getName]}]
+    if {[lsearch -exact $loads [lindex $gate_insts 0]] >= 0 &&
+        [lsearch -exact $loads [lindex $gate_insts 1]] >= 0} {
+      set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [[$inst getMaster] getWidth] / 2}]
+      set y [expr {[$pin_box yMin] - round(3.0 * $dbu)}]
+      $inst setLocation $x $y
+      incr moved
+      puts "Reset gate driver [$inst getName] moved beside core_rst_n"
+    }
+  }
+}
+if {[llength $gate_insts] != 2} {
+  fail "west_ready and east_valid should have one driver each, found [llength $gate_insts]"
+}
+puts "Reset gate drivers moved to the pin: $moved"
+
+set core [$block getCoreArea]
+foreach port {west_ready east_valid} name $gate_insts {
+  set inst [$block findInst $name]
+  set box  [[$block findBTerm $port] getBBox]
+  set width [[$inst getMaster] getWidth]
+  set x [expr {max([$core xMin], min([$core xMax] - $width, ([$box xMin] + [$box xMax]) / 2 - $width / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [[$inst getMaster] getHeight], [$box yMin]))}]
+  $inst setLocation $x $y
+  puts "Port gate $name moved beside $port"
+}
+
+# ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
 
