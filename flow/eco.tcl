@@ -184,7 +184,7 @@ proc failing {} {
 # driver. The limit is met with 5 ps to spare, for the difference between
 # this extraction and sign-off's.
 set clock_buffer_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
-                        BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+                        BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 
 proc clock_nets_over {limit} {
   set over {}
