@@ -352,7 +352,8 @@ acknowledge rises at the edges below and falls one edge later.
      - ``E + 1``, data 0
    * - Counter read, core reset seen while the read waits
      - The edge after it is seen, data 0
-   * - Counter read after a reset, with an earlier snapshot outstanding
+   * - First counter read after a register reset with ``clk_core``
+       stopped
      - Up to three edges later than ``E + 4``
 
 The counter read's figure holds with both clocks at their nominal
@@ -363,6 +364,14 @@ period each, 6.7 ns in all at 900 MHz and 6.0 ns at 1 GHz, inside one
 ``clk_reg`` period. The register side's synchronizer then takes the
 answer at ``E + 2`` and ``E + 3``. The next request can be registered at
 ``E + 3`` after a local access and at ``E + 6`` after a counter read.
+
+A register reset returns the request toggle to 0, and the core answers
+that change as soon as ``clk_core`` runs. With ``clk_core`` running
+through the reset, the answer is back before the first request after the
+reset is registered. A counter read that starts before it is back, with
+``clk_core`` restarted at ``E`` or earlier, waits for it. A core reset
+leaves no answer outstanding, because the core answers every request at
+once while it is in reset.
 
 6 Register map
 ==============
