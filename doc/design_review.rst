@@ -810,6 +810,85 @@ and the lint. The function was unchanged in each. The findings are below.
      - Cut to the banner and one comment on the metal change.
      - None
 
+The alpha cut of the lanes (specification, section 3.3) and the held
+crossing buses (section 8) were reviewed by a reviewer who had not written
+them, given sections 3, 8 and the interface's sections 5, 7 and 9 with
+the patch. The review ran the bench in both simulators, the table against
+the formula at every entry, the lane's alpha stage against the model at
+every exponent and opacity (1,051,136 cases, none different, against
+430,425 for the lanes before), equivalence proofs of each changed unit
+against its earlier form with the change taken out or with the resets held
+inactive, four-state runs of four reset orders, and its own watch of every
+held bus. The findings are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 10 30 22
+
+   * - ID
+     - Case
+     - Severity
+     - Fix
+     - Test or run
+   * - R59
+     - Section 2.3 gave ``ev`` as 8 bits with 256 = 1.0. Taken into
+       section 3.3, full opacity at entry 0 gives ``alpha8`` = 16 where
+       the lanes give 253.
+     - Medium
+     - Section 2.3 gives 12 bits, 4096 = 1.0, at most 4064, stored as 8
+       bits and a range flag.
+     - None (document)
+   * - R60
+     - Section 3.7 put the fine entries' largest error at the last
+       entries. It lies near entry 345 (3.35%), and the last entries
+       reach 2.9%.
+     - Low
+     - Reworded.
+     - None (document)
+   * - R61
+     - Entries 353 to 355 hold 16, so no alpha is kept from ``E`` = 1412
+       on, while section 3.6 derived the table's end from ``exp(-E)``.
+     - Low
+     - Section 3.6 says that every ``E`` from 1412 on is dropped. The
+       table keeps its 356 entries.
+     - ``arithmetic``
+   * - R62
+     - In four-state simulation, a core reset released before the first
+       ``clk_reg`` edge leaves ``cnt_ack`` unknown for good, since it
+       copies a synchronized request that is still unknown, and the first
+       counter read is never acknowledged. ``cfg_ack`` has had the same
+       form since release 1.0. In the circuit the acknowledge settles to
+       0 or 1, and one unread snapshot makes the channel idle.
+     - Low
+     - Left as the simulator's pessimism. ``make reset-x`` releases the
+       register reset first and passes.
+     - ``make reset-x``
+   * - R63
+     - With ``clk_core`` stopped, a transfer started at one ``clk_reg``
+       edge and a register reset at the next can meet the core's restart,
+       so that the core takes the bus while the reset changes it. A tile
+       that claims its half in the next cycles uses mixed bits.
+     - Low
+     - Section 8.1 bounds the take while ``clk_core`` runs, and the
+       integration notes (section 3.1) require ``clk_core`` to have run
+       for five cycles when a register reset begins.
+     - None (timing argument)
+   * - R64
+     - Only ``cnt_data`` had an assertion, and no run gives a register
+       reset with the toggle at 0 and a transfer in flight.
+     - Low
+     - Assertions ``cfg_bus_held`` and ``cnt_select_held`` in
+       ``rast_tile.sv`` on ``clk_reg``. Each failed on the register block
+       before the change (``registers``, ``reg_reset``). The case with the
+       toggle at 0 and a transfer in flight stays without a run.
+     - All runs
+   * - R65
+     - An orphan comment and a double blank line in the bench, and a
+       garbled comment in the model.
+     - Low
+     - Removed or reworded.
+     - None
+
 The tests leave the points below open or only partly shown.
 
 * The bench cannot see which framebuffer half a tile uses, so the rule

@@ -123,7 +123,10 @@ between them is inside the block.
      - Setup 300 ps, hold 8 ps
 
 Both clocks enter at the north edge centre. ``clk_core`` must run whenever
-the counters are read. At other times it may stop. The block's clock
+the counters are read. At other times it may stop, except that it must
+have run for at least five cycles when a register reset begins, so that a
+configuration transfer in flight is taken before the reset changes its
+bus (specification, section 8.1). The block's clock
 insertion delay to its registers is part of the chip's clock balance,
 because the port budgets of section 4 are measured from the clock's mean
 arrival at those registers. The ``clk_core`` insertion delay, the clock's

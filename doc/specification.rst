@@ -181,8 +181,9 @@ where signed.
      - 38 signed
      - 8 fraction bits
    * - ``ev`` (table output)
-     - 8
-     - 256 = 1.0, at most 254
+     - 12
+     - 4096 = 1.0, at most 4064, stored as 8 bits and a range flag
+       (section 3.3)
    * - ``alpha8``
      - 8
      - 256 = 1.0, at most 253
@@ -386,7 +387,9 @@ The exponent has 8 fraction bits, and the table index drops the two low
 bits, so the table steps through ``E`` by 1/64 and each entry holds the
 exponential at the centre of its step. The table ends at
 ``E = 1424 / 256 = 5.5625``, where ``exp(-E) = 0.00384`` is below
-1/255 = 0.00392. It therefore has 356 entries.
+1/255 = 0.00392. It therefore has 356 entries. Entries 353 to 355 hold 16,
+and ``255 * 16 = 4080`` is below the cut, so every ``E`` from 1412 on is
+dropped at any opacity.
 
 The cap of alpha at 0.99 holds by construction. ``ev`` is at most
 4064 and the opacity at most 255, so ``p`` is at most 1,036,320 and
@@ -413,8 +416,8 @@ decoded inputs.
   error below 2.8% in ``exp(-E)``.
 * Below entry 178 the table differs from ``4096 exp(-E)`` by at most
   36.5/4096 (2.3/256), largest near ``E = 0`` where entry 0 is 4064. From
-  entry 178 on it differs by at most 3.4% of ``exp(-E)``, largest at the
-  last entries, which hold 16.
+  entry 178 on it differs by at most 3.4% of ``exp(-E)``, largest near
+  entry 345, which holds 19.
 * The cut is exact on the table's value. Against the alpha of the exact
   ``E``, ``opacity exp(-E) / 255``, every alpha below 0.969/255 is dropped
   and every alpha from 1.028/255 on is kept. These bounds come from the
@@ -937,8 +940,11 @@ The handshake survives a reset of either side alone:
 * The bus changes only at an edge that flips the toggle, which is the
   start of a transfer or the first edge of a register reset that finds the
   toggle at 1. Two such edges are at least one ``clk_reg`` period apart.
-  The core takes a bus within five ``clk_core`` periods of its toggle's
-  flip, in reset or out of it, well before the bus can change again.
+  While ``clk_core`` runs, the core takes a bus within five ``clk_core``
+  periods of its toggle's flip, in reset or out of it, well before the bus
+  can change again. A register reset must therefore begin with
+  ``clk_core`` running for at least five periods, or a transfer still in
+  flight could be taken while the reset changes its bus.
 
 The delays that follow from this at the ports are given in the interface
 specification, section 8.
