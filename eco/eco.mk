@@ -17,7 +17,7 @@ ECO_CONFIG   = signoff/rast_tile_eco.toml
 ECO_PATCHES  = $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
 
 # The release whose pins and LEF the ECO keeps
-ECO_FROZEN_RELEASE ?= release/1.5
+ECO_FROZEN_RELEASE ?= release/1.6
 
 # The frozen sources, copied and patched
 ECO_BASE     = $(RTL) $(BENCH_FILES) $(SIM_MODELS)

@@ -7,7 +7,7 @@
 
 export VIEWS   ?= build/views
 RELEASE        ?= build/release
-RELEASE_SAVED   = release/1.5
+RELEASE_SAVED   = release/1.6
 VIEW_LOGS       = $(VIEWS)/logs
 VIEW_CASES      = $(VIEWS)/cases
 VIEW_KIT        = $(VIEWS)/kit

@@ -258,29 +258,29 @@ release = true
 # =============================================================================
 # Release
 # =============================================================================
-# The text views and the manifest of release 1.5 equal those of the release
+# The text views and the manifest of release 1.6 equal those of the release
 # built from this layout. The manifest holds the sums of the GDS, SPEF,
 # netlists and Liberty as well.
 [[rebuilt]]
-committed = "release/1.5/rast_tile.lef"
+committed = "release/1.6/rast_tile.lef"
 built     = "build/release/rast_tile.lef"
 
 [[rebuilt]]
-committed = "release/1.5/rast_tile_*.lib"
+committed = "release/1.6/rast_tile_*.lib"
 built     = "build/release/rast_tile_*.lib"
 
 [[rebuilt]]
-committed = "release/1.5/rast_tile_*.sdc"
+committed = "release/1.6/rast_tile_*.sdc"
 built     = "build/release/rast_tile_*.sdc"
 
 [[rebuilt]]
-committed = "release/1.5/rast_tile_pins.csv"
+committed = "release/1.6/rast_tile_pins.csv"
 built     = "build/release/rast_tile_pins.csv"
 
 [[rebuilt]]
-committed = "release/1.5/rast_tile_clock_route.rpt"
+committed = "release/1.6/rast_tile_clock_route.rpt"
 built     = "build/release/rast_tile_clock_route.rpt"
 
 [[rebuilt]]
-committed = "release/1.5/MANIFEST.sha256"
+committed = "release/1.6/MANIFEST.sha256"
 built     = "build/release/MANIFEST.sha256"
