@@ -381,7 +381,9 @@ comes with its failing case and the run that shows the change
      - None. The read is acknowledged at E + 5, within E + 7 (interface,
        section 5.2). The mutant differs only when ``reg_req`` falls before
        ``reg_ack``, which the interface forbids, so it stays a survivor.
-     - ``registers``
+     - ``reg_reset``. Since the core answers every request in its reset,
+       the state is reached only after a register reset with ``clk_core``
+       stopped (runs/18).
    * - R29
      - A stuck framebuffer read enable (lane 6) and a stuck lane clock
        gate enable (lane 2) survive the mutant check. Neither changes an

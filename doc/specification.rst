@@ -1213,7 +1213,9 @@ The maximum transition is 90 ps on data nets and 60 ps on clock nets at
 the slow corner. The same values are set at the other corners, where they
 are easier to meet. Every clock net above the leaf level routes on M6
 and M7, apart from the vias down to its pins, and the leaf nets use M2 to
-M5. The flow's clock-route report gives the trunk wire
+M5. A net that feeds tree buffers and clock gates alone, which the tree
+builder can leave on its upper levels, is routed on M6 and M7 like a
+trunk. The flow's clock-route report gives the trunk wire
 length per layer.
 
 Synthesis maps to LVT cells first. SLVT cells enter only through repair
@@ -1687,6 +1689,14 @@ path kept +44.7 ps there. The detailed placer keeps other cells out of a
 region, so the box is only as large as its cells and the repairs on them
 need: a first box of 40 x 40 um stood empty around its 30 cells. The
 other regions of section 10.2 are unchanged.
+
+``core_rst_n`` forces ``west_ready`` and ``east_valid`` low through one
+gate beside each port, and synthesis feeds both gates from one inverter
+of the pin. After global placement the inverter is moved beside the
+``core_rst_n`` pin and each gate beside its port, since the placer is not
+timing driven and any place between the two edges gives the inverter the
+same wire length. Placed 95 um east of the pin, it left 280 um of wire on
+the path to ``west_ready``, which missed setup by 24 ps at the tree stage.
 
 15.7 Goals
 ----------
