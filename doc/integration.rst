@@ -15,19 +15,22 @@ interface specification.
 
 The block contains eight lanes (``LANES = 8``), two ``fakeram_256x128``
 list buffers and eight ``fakeregfile_64x64`` framebuffers. Its outline is a
-246.24 x 123.12 um rectangle, long axis west to east, which release 1.5's
-netlist fills to 52.1% at the floorplan. The routed block of release 1.5
-holds 87,003 standard cells. Synthesis made 71,972 of them, and 2,220 are
-spare cells (runs/17).
+246.24 x 123.12 um rectangle, long axis west to east, which release 1.6's
+netlist fills to 52.6% at the floorplan. The routed block of release 1.6
+holds 88,314 standard cells. Synthesis made 73,437 of them, and 2,220 are
+spare cells (runs/18).
 
-Release 1.5 is one layout for two speed grades of ``clk_core``: 1 GHz and
+Release 1.6 is one layout for two speed grades of ``clk_core``: 1 GHz and
 900 MHz. It is built to the 1 GHz constraints and signed off at both
-grades with the release bars from a clean clone (runs/17). It is a new
-layout of release 1.4's block that carries spare cells and a revision
-field for changes in the metal layers, and its function, outline, pins,
-register map and constraints are release 1.4's. The figures in these
-notes come from run 17 unless another run is named. Earlier releases are
-described in section 8, and section 12 lists what stays open.
+grades with the release bars from a clean clone (runs/18). It is a new
+layout of release 1.5's block with two faults of its RTL mended: the
+lanes keep every alpha from 1/255 on and blend it rounded to 1/256, and
+the held buses of the clock crossings change only with their qualifiers,
+in reset too. Its outline, pins, register map, ID and constraints are
+release 1.5's, and it carries the same spare cells and revision field for
+changes in the metal layers. The figures in these notes come from run 18
+unless another run is named. Earlier releases are described in section
+8, and section 12 lists what stays open.
 
 2 Ports and protocols
 =====================
@@ -130,7 +133,7 @@ bus (specification, section 8.1). The block's clock
 insertion delay to its registers is part of the chip's clock balance,
 because the port budgets of section 4 are measured from the clock's mean
 arrival at those registers. The ``clk_core`` insertion delay, the clock's
-mean arrival at the registers, is given below (runs/17). It is the same at
+mean arrival at the registers, is given below (runs/18). It is the same at
 both grades.
 
 .. list-table::
@@ -142,12 +145,12 @@ both grades.
      - TT
      - FF
    * - ``clk_core`` insertion delay at the registers
-     - 270.0 ps
-     - 195.1 ps
-     - 159.5 ps
+     - 261.9 ps
+     - 186.2 ps
+     - 150.5 ps
 
-The sign-off run measured 23.9 ps of clock skew and 9.2 ps of skew at the
-port registers. Release 1.4's insertion delay was 284.0 ps at SS, and the
+The sign-off run measured 25.3 ps of clock skew and 7.3 ps of skew at the
+port registers. Release 1.5's insertion delay was 270.0 ps at SS, and the
 chip's clock balance must follow the new figures.
 
 3.2 Modes
@@ -247,9 +250,8 @@ close to the pin or taken out of the budget outside. Inside the block,
 ``east_first`` register and at the enable of the east output register's
 clock gate, whose clock pin lies earlier in the tree than the registers'.
 These registers and the gate sit beside the east pins. Sign-off of
-release 1.5 leaves the paths to the registers 33.5 ps and the path to the
-gate 59.6 ps to spare at 1 GHz at SS with the grade's derates, and 111 ps
-more at 900 MHz. Every other functional output comes from a register, and
+release 1.6 leaves these paths at least 29.4 ps to spare at 1 GHz at SS
+with the grade's derates, and 111 ps more at 900 MHz. Every other functional output comes from a register, and
 every other functional input is registered at the edge.
 
 5 Pins, layers and power
@@ -315,8 +317,8 @@ The chip's grid connects to the M9 straps from above. The static IR drop
 limit of 3% per rail (18.9 mV at 0.63 V) is the block's own, measured from
 its M9 pins at the slow corner in ``func``. The drop of the chip's grid down
 to those pins adds to it and must fit the chip's share of the supply
-budget. The sign-off runs gave 1.48% (9.3 mV) at 1 GHz and 1.36% (8.6 mV)
-at 900 MHz (runs/17), an estimate because it rests on the SRAMs' assumed
+budget. The sign-off runs gave 1.48% (9.3 mV) at 1 GHz and 1.37% (8.6 mV)
+at 900 MHz (runs/18), an estimate because it rests on the SRAMs' assumed
 power (section 7).
 
 6 Scan
@@ -326,8 +328,8 @@ Scan is full. Every flop but the two of each reset synchronizer is a
 mux-scan flop, and the flops form eight chains. Chain ``n`` runs from
 ``scan_in[n]`` to ``scan_out[n]``. Chains 0 to 6 hold the ``clk_core``
 flops and are balanced, and chain 7 holds the ``clk_reg`` flops. The chains
-hold 12,305 flops in all: chains 0 and 1 hold 1,735 flops each, chains 2
-to 6 hold 1,734 and chain 7 holds 165 (runs/17). The 160 spare flops are
+hold 12,313 flops in all: chains 0 to 2 hold 1,736 flops each, chains 3
+to 6 hold 1,735 and chain 7 holds 165 (runs/18). The 160 spare flops are
 among them, 8 of them in chain 7, and shift like any other flop. The
 clock tree stage orders the flops of each chain by leaf clock net. The
 flops have inverting outputs, so a chain inverts its data once for each
@@ -352,10 +354,34 @@ ends at a macro.
 ``make release`` builds the hand-off views from the routed block into
 ``build/release/``. The text views and ``MANIFEST.sha256``, which holds
 the SHA-256 of every file of the hand-off, are kept in the repository, in
-``release/1.5/`` for the current release and in ``release/1.4/`` to
+``release/1.6/`` for the current release and in ``release/1.5/`` to
 ``release/1.0/`` for the earlier ones. The GDS, the netlists and the SPEF
 files stay out of the repository, and the manifests identify them.
 Release 1.1 differs from release 1.0 in the Liberty models alone.
+
+Release 1.6 is a new layout of release 1.5's block with two faults of
+its RTL mended (specification, sections 3.3, 3.7 and 8). The lanes kept
+no alpha below 2/256 and truncated the rest, so faint splats from 1/255 to
+about 0.0098 were lost. They now drop alpha below 1/255 and blend the
+rest rounded to 1/256, which changes the image wherever such splats
+overlap. A core reset could change the counter snapshot bus while the
+register block took it, and a register reset could change the register
+side's held buses away from their toggles. Each now changes only with its
+qualifier, and a counter read across a core reset returns 0 or the value
+before it, as the interface states. For the chip, the register map, the
+ID (0x5241_0208), the cycle behaviour, the outline, the power pins and
+the constraints of both grades are those of release 1.5, and the LEF and
+the pin map are equal to release 1.5's (and release 1.4's) byte for byte.
+The GDS, the netlists, the SPEF, the Liberty models and the clock-route
+report are new, and the SDCs differ from release 1.5's only in the
+registers that they name as the references of the port budgets. The
+spare clusters and the revision ties are release 1.5's, placed again by
+the same rules on the new placement (worst cell-to-cluster distance
+27.1 um against the limit of 30 um). A chip
+that timed release 1.5 replaces its Liberty, SDC and parasitic files and
+times again. Its floorplan, routes to the pins and software stay as they
+are. ``clk_core`` may stop while the counters are not read, as long as it
+has run for five cycles when a register reset begins (section 3.1).
 
 Release 1.5 is the tape-out base, a new layout of release 1.4's block
 that carries spare cells and a metal-programmable revision field
@@ -485,7 +511,7 @@ The maximum transition is 90 ps on data nets and 60 ps on clock nets at
 the slow corner.
 
 The clock-route report of the sign-off layout gives the trunk wire below
-(runs/17).
+(runs/18).
 
 .. list-table::
    :header-rows: 1
@@ -497,19 +523,22 @@ The clock-route report of the sign-off layout gives the trunk wire below
      - M6 (um)
      - M7 (um)
    * - ``clk_core``
-     - 250
-     - 108.1
-     - 4,958.1
-     - 4,817.0
+     - 260
+     - 109.1
+     - 4,902.7
+     - 5,150.2
    * - ``clk_reg``
      - 2
-     - 1.7
-     - 62.3
-     - 21.5
+     - 1.4
+     - 43.5
+     - 19.9
 
 The trunk wire on M2 to M5 consists of short pieces within 3 um of the
 nets' own pins, which the report counts as the vias down to them. Its
-verdict is that every trunk wire lies on M6 and M7.
+verdict is that every trunk wire lies on M6 and M7. The twelve nets of
+``clk_core`` that feed tree buffers and clock gates alone are routed on M6
+and M7 as well, and the report counts them as leaves, since they reach
+clock gates (671 um).
 
 Release 1.3 adds the counter ``REALIGN_DISCARDED`` at 0x28 and takes the
 ID's revision to 0x02 (interface, sections 3.3 and 6; specification,
@@ -547,7 +576,7 @@ against the register that carries the clock's mean arrival at that
 corner, so a timer reads it as it stands. Read with the hand-off netlist,
 the SPEF and the kit's Liberty, the twelve files reproduce the sign-off
 runs' worst setup and hold slack of each mode, corner and grade within
-1 ps (``make check-handoff-sdc``, runs/17). The derates act only in a timer's
+1 ps (``make check-handoff-sdc``, runs/18). The derates act only in a timer's
 on-chip-variation analysis, which OpenSTA uses by default.
 
 The kit's clock gate cells (``ICG*``) carry a condition on their falling
@@ -605,26 +634,26 @@ the hand-off netlist, SPEF and SDC, and through the two libraries in a
 top that holds the tile as one instance, with the same constraints, and
 compares the worst slack of each port and clock, for the libraries of
 each grade. Model less flat slack, in ps, positive where the models are
-optimistic, is below (runs/17). It is the same at both grades to 0.01 ps.
+optimistic, is below (runs/18). It is the same at both grades to 0.01 ps.
 
 .. code-block:: text
 
        arc                               ports   min, ps   max, ps  largest at
-   SS  input setup                         165     -0.56     -0.30  east_ready
-   SS  input hold                          174     -2.57      2.65  scan_in[6]
-   SS  clock to output, late               292      1.00      2.60  east_first
-   SS  clock to output, early              292     -0.26      0.77  west_ready
-   TT  input setup                         165     -0.35     -0.10  east_ready
-   TT  input hold                          174     -2.58      2.12  scan_in[7]
-   TT  clock to output, late               292      0.57      1.13  east_data[23]
-   TT  clock to output, early              292     -0.29      0.38  west_ready
-   FF  input setup                         165     -0.17     -0.02  east_ready
-   FF  input hold                          174     -2.65      1.46  scan_in[7]
-   FF  clock to output, late               292      0.50      0.93  east_data[23]
-   FF  clock to output, early              292     -0.23      0.20  east_data[23]
-   SS  input setup, max_delay ports         10     -4.07     -0.17  scan_in[6]
-   TT  input setup, max_delay ports         10     -3.93     -0.20  scan_in[6]
-   FF  input setup, max_delay ports         10     -3.68     -0.23  scan_in[6]
+   SS  input setup                         165     -0.50     -0.10  reg_wdata[10]
+   SS  input hold                          174     -2.62      0.60  scan_in[1]
+   SS  clock to output, late               292      0.66      2.64  reg_rdata[5]
+   SS  clock to output, early              292     -0.29      1.14  west_ready
+   TT  input setup                         165     -0.29      0.03  reg_wdata[15]
+   TT  input hold                          174     -2.77      0.32  scan_in[2]
+   TT  clock to output, late               292      0.32      1.14  reg_rdata[5]
+   TT  clock to output, early              292     -0.28      0.72  west_ready
+   FF  input setup                         165     -0.13      0.04  reg_req
+   FF  input hold                          174     -2.71      0.21  scan_in[2]
+   FF  clock to output, late               292      0.43      0.91  reg_rdata[5]
+   FF  clock to output, early              292     -0.25      0.46  west_ready
+   SS  input setup, max_delay ports         10     -2.29     -0.17  scan_in[5]
+   TT  input setup, max_delay ports         10     -2.31     -0.19  scan_in[5]
+   FF  input setup, max_delay ports         10     -2.09     -0.19  scan_in[5]
 
 Release 1.0's single-arc models gave the early clock to output up to
 +101.27 ps at SS and +44.10 ps at FF (``east_first``), and the bounded
@@ -632,18 +661,15 @@ ports from -503.61 to +228.60 ps at SS (runs/11). Release 1.1's models
 stayed within 2.74 ps (runs/12).
 
 Every port without a bound lies within 3 ps of flat timing either way.
-The largest optimistic differences are the hold of ``scan_in[6]``
-(+2.65 ps at SS) and the late clock to output of ``east_first``
-(+2.60 ps at SS). A Liberty pin carries the routed net behind it as one
+The largest optimistic differences are the late clock to output of
+``reg_rdata[5]`` (+2.64 ps at SS) and the early one of ``west_ready``
+(+1.14 ps at SS). A Liberty pin carries the routed net behind it as one
 lumped load, which alone left a bounded port's setup arc up to 0.07 ps
 optimistic, so each of those arcs takes a guard of 0.25 ps, and none is
 optimistic. The hold arcs of the bounded ports take a guard of 2.65 ps,
-set on this layout. The scan inputs run far to their chains' first
-flops, and without a guard their scalar hold arcs read 0.0 to 5.3 ps
-optimistic at both grades (``scan_in[7]`` at FF, ``scan_in[6]`` at SS).
-With the guard they lie within 2.65 ps of flat timing either way.
-The guard of 1.5 ps that releases 1.2 to 1.4 took left ``scan_in[6]``
-3.8 ps optimistic on this layout.
+set on release 1.5's layout, where the scan inputs' scalar hold arcs read
+0.0 to 5.3 ps optimistic without it. On this layout they lie from
+2.77 ps pessimistic to 0.60 ps optimistic with it.
 
 The ports that the SDC bounds by ``set_max_delay -ignore_clock_latency``,
 ``core_rst_n`` and ``scan_in[*]``, carry the bound in their setup arcs: a
@@ -651,7 +677,7 @@ timer that checks such an arc against the clock's period finds the slack
 that the bound leaves, measured from the clock's edge at the tile's clock
 pin. The bound is one ``clk_core`` period of the grade. The room that
 each bound leaves the chip's own path to the port, flat and through the
-models, at SS / TT / FF (runs/17):
+models, at SS / TT / FF (runs/18):
 
 .. list-table::
    :header-rows: 1
@@ -665,46 +691,46 @@ models, at SS / TT / FF (runs/17):
    * - ``core_rst_n``
      - ``clk_core``
      - 1 GHz
-     - 576.71 / 698.56 / 749.84
-     - 575.97 / 698.00 / 749.45
+     - 544.08 / 675.31 / 731.47
+     - 543.77 / 675.12 / 731.28
    * - ``core_rst_n``
      - ``clk_core``
      - 900 MHz
-     - 687.71 / 809.56 / 860.84
-     - 686.97 / 809.00 / 860.45
+     - 655.08 / 786.31 / 842.47
+     - 654.77 / 786.12 / 842.28
    * - ``core_rst_n``
      - ``clk_reg``
      - 1 GHz
-     - 722.53 / 804.23 / 839.71
-     - 722.36 / 804.03 / 839.48
+     - 743.53 / 821.04 / 855.76
+     - 743.36 / 820.85 / 855.55
    * - ``core_rst_n``
      - ``clk_reg``
      - 900 MHz
-     - 833.53 / 915.23 / 950.71
-     - 833.36 / 915.03 / 950.48
+     - 854.53 / 932.04 / 966.76
+     - 854.36 / 931.85 / 966.55
    * - ``scan_in[0]`` to ``[6]``, the least
      - ``clk_core``
      - 1 GHz
-     - 779.18 / 855.48 / 890.58
-     - 778.96 / 855.26 / 890.34
+     - 812.38 / 875.62 / 908.32
+     - 811.69 / 874.84 / 907.62
    * - ``scan_in[0]`` to ``[6]``, the least
      - ``clk_core``
      - 900 MHz
-     - 890.18 / 966.48 / 1,001.58
-     - 889.96 / 966.26 / 1,001.34
+     - 923.38 / 986.62 / 1,019.32
+     - 922.69 / 985.84 / 1,018.62
    * - ``scan_in[7]``
      - ``clk_reg``
      - 1 GHz
-     - 916.05 / 942.30 / 955.95
-     - 915.83 / 942.07 / 955.72
+     - 919.80 / 944.89 / 958.65
+     - 919.59 / 944.66 / 958.42
    * - ``scan_in[7]``
      - ``clk_reg``
      - 900 MHz
-     - 1,027.05 / 1,053.30 / 1,066.95
-     - 1,026.83 / 1,053.07 / 1,066.72
+     - 1,030.80 / 1,055.89 / 1,069.65
+     - 1,030.59 / 1,055.66 / 1,069.42
 
 The models' room is the smaller at every port and corner, by 0.17 to
-4.07 ps.
+2.30 ps.
 
 Three things remain for the chip to constrain itself:
 
@@ -719,7 +745,7 @@ Three things remain for the chip to constrain itself:
   ``clk_core`` and ``clk_reg`` as asynchronous does not time these arcs,
   and must bound its own path from the ``clk_core`` register that drives
   ``core_rst_n`` with ``set_max_delay -ignore_clock_latency`` of the room
-  above (at SS 722.4 ps at 1 GHz and 833.4 ps at 900 MHz). The port's
+  above (at SS 743.4 ps at 1 GHz and 854.4 ps at 900 MHz). The port's
   input delay of at most 150 ps (section 3.3) already meets it.
 * The arcs carry the derates, so the tile's instances take a cell derate
   of 1.0 (section 8.2), and the chip's clock uncertainties are added to
@@ -749,7 +775,7 @@ in the same way.
 9 Results
 =========
 
-The sign-off figures of release 1.5 at both grades are below (runs/17).
+The sign-off figures of release 1.6 at both grades are below (runs/18).
 Slack is in ps at SS, TT and FF, and hold is the same at both grades.
 
 .. list-table::
@@ -761,33 +787,33 @@ Slack is in ps at SS, TT and FF, and hold is the same at both grades.
      - TT
      - FF
    * - Setup slack, ``func``, 1 GHz
-     - +33.5
-     - +138.5
-     - +158.3
+     - +29.4
+     - +140.2
+     - +159.2
    * - Setup slack, ``func``, 900 MHz
-     - +144.5
-     - +249.5
-     - +269.3
+     - +140.4
+     - +251.2
+     - +270.2
    * - Setup slack, ``shift``, 1 GHz bounds
-     - +259.9
-     - +430.3
-     - +505.9
+     - +287.4
+     - +455.8
+     - +530.1
    * - Setup slack, ``shift``, 900 MHz bounds
-     - +370.9
-     - +541.3
-     - +616.9
+     - +398.4
+     - +566.8
+     - +641.1
    * - Hold slack
-     - +21.6
-     - +11.6
-     - +6.6
+     - +21.1
+     - +11.7
+     - +6.0
 
 The block's own timing check of the grade on the extracted layout gave
-+29.0 ps of setup slack at 1 GHz and +140.0 ps at 900 MHz at SS, and
-+6.7 ps of hold slack at FF, with a worst clock transition of 51.5 ps and
++26.1 ps of setup slack at 1 GHz and +137.1 ps at 900 MHz at SS, and
++6.3 ps of hold slack at FF, with a worst clock transition of 51.7 ps and
 a worst data transition of 84.8 ps at SS. The power on the bench's
-sustained workload is 94.0 mW at 1 GHz and 86.7 mW at 900 MHz, of which
-63.7 and 59.1 mW are in the SRAMs, an estimate (section 7). Release 1.4
-drew 93.8 and 86.5 mW. The throughput is 0.9998 of the rule at 1 GHz
+sustained workload is 94.7 mW at 1 GHz and 87.3 mW at 900 MHz, of which
+63.7 and 59.1 mW are in the SRAMs, an estimate (section 7). Release 1.5
+drew 94.0 and 86.7 mW. The throughput is 0.9998 of the rule at 1 GHz
 and 0.9999 at 900 MHz, and a tile's last beat leaves 84 cycles after its
 last record is accepted at both grades, against a limit of 96.
 
@@ -848,14 +874,12 @@ The block has the known misses and open items below.
 
    * - Item
      - Reason
-   * - The ``east_ready`` path keeps four hold cells at 1 GHz
-     - Its worst path, to ``u_east_if.first_q``, reads +30.8 ps at SS by
-       ``make path-families`` and carries four hold cells, 115.6 ps in
-       all, on the gates that it shares with the short paths from
-       ``east_ready`` into the east interface's registers (runs/17,
-       section 4). Sign-off reads +33.5 ps against the goal of +20 ps.
-       The chip's own ``east_ready`` path must keep to its 560 ps
-       budget.
+   * - The ``east_ready`` path keeps a hold cell at 1 GHz
+     - Its worst path, to ``u_east_if.fill_q[4]``, reads +29.2 ps at SS by
+       ``make path-families`` and ends in a hold cell of 31.7 ps that pads
+       the short paths into that register (runs/18, section 4). Sign-off
+       reads +29.4 ps against the goal of +20 ps. The chip's own
+       ``east_ready`` path must keep to its 560 ps budget.
    * - About 5,000 inverters stand behind the flops' QN outputs
      - The kit's scan flop has only a QN output, and the proofs pair
        registers by value. Registers that copy one another alternate in
@@ -869,14 +893,14 @@ The block has the known misses and open items below.
      - A stuck framebuffer read enable and a stuck lane clock-gate enable
        change the power alone, and no port shows them. A counter-read state
        bit differs only when ``reg_req`` falls before ``reg_ack``, which the
-       interface forbids (runs/17, design review R28, R29 and R39).
-   * - 2,091 of the 38,286 compare points between the final netlist and
+       interface forbids (runs/18, design review R28, R29 and R39).
+   * - 2,098 of the 38,317 compare points between the final netlist and
        the RTL rest on random cycles
      - The equivalence check settled them by 20,000 random cycles, not by
-       a proof (runs/17).
+       a proof (runs/18).
    * - The crossing check took the two crossings of kind ``other`` from
        ``core_rst_n`` as listed
-     - It did not verify them, and it searched ``func`` alone (runs/17).
+     - It did not verify them, and it searched ``func`` alone (runs/18).
    * - Behaviour after a core reset is shown only in part
      - The testbench cannot see which framebuffer half the first tile after
        a core reset uses, and shows it only through the image. In release
@@ -885,15 +909,15 @@ The block has the known misses and open items below.
        them in REALIGN_DISCARDED, whose 32-bit wrap the bench does not
        reach.
    * - The models' scan-input hold arcs take a guard of 2.65 ps
-     - The guard was set on this layout, where the arcs without it read
-       0.0 to 5.3 ps optimistic. With it they lie within 2.65 ps of flat
-       timing either way, inside the 3 ps of the model comparison, at both
-       grades (section 8.1, runs/17).
+     - The guard was set on release 1.5's layout, where the arcs without it
+       read 0.0 to 5.3 ps optimistic. On this layout they lie from 2.77 ps
+       pessimistic to 0.60 ps optimistic with it, inside the 3 ps of the
+       model comparison, at both grades (section 8.1, runs/18).
    * - Release 1.3 read the core reset at the root of its tree
      - Its ECO's new gates loaded the output of the reset's test-mode
        multiplexer, which took about 110 ps off the room of ``core_rst_n``
-       and off the setup slack of ``shift`` (runs/15). Releases 1.4 and
-       1.5 are new layouts of the merged RTL and do not carry this. The
+       and off the setup slack of ``shift`` (runs/15). Releases 1.4 to
+       1.6 are new layouts of the merged RTL and do not carry this. The
        ECO stage's step to a nearer copy of a net still follows buffers
        only.
    * - The bounds on ``core_rst_n`` and ``scan_in`` hold from the tile's
@@ -908,6 +932,12 @@ The block has the known misses and open items below.
    * - No own script repeats the skew and insertion delay at the port
        registers or the utilization
      - The sign-off command's clocks and placement checks judge them.
+   * - Many faint splats over one pixel drift from real arithmetic
+     - The lanes keep every alpha from 1/255 on, but ``T`` and the
+       colour term are truncated at each update (specification, section
+       3.7). 200 splats at alpha 0.0078 over one pixel give ``A`` = 208
+       and a white colour of 190 over black, where real arithmetic gives
+       202 (runs/18, section 2.1).
    * - No metal-only change has yet been made on the base
      - The use of the spares, the scan shift of a changed layout and
        sign-off's ``[frozen]`` comparison with ``keep = ["base_layers",

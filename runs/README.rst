@@ -214,10 +214,40 @@ cells mean that the stage did not produce the figure.
      - 0
      - 0
      - 12,801
+   * - 18 new lanes' netlist, release 1.5's flow (layout A)
+     - ``c3d9190``
+     - ECO stage (flow's extraction)
+     - +45.1
+     - 0
+     - +7.5
+     - 0
+     - 0
+     - 13,472
+   * - 18 reset gates at their pins (layout B)
+     - ``affeefb``
+     - ECO stage (flow's extraction), one clock pin at 64.3 ps
+     - +42.2
+     - 0
+     - +6.5
+     - 0
+     - 0
+     -
+   * - 18 release 1.6, alpha cut and held buses (1 GHz figures)
+     - ``3e80102``
+     - sign-off of both grades with the release bars from one clean clone
+     - +29.4
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 12,942
 
-The layout picture ``layout.png`` shows the routed layout of run 17,
-release 1.5, ``17_spares.png`` its spare cells alone over the outline and
-the SRAMs, and ``15_eco_layout.png`` the placed cells of run 15's ECO
-layout with the cells that the ECO added in red. The first and second
-rows of run 16 are layouts that the record describes; their WNS is the
-flow's at the tree stage and sign-off's at 1 GHz.
+The layout picture ``layout.png`` shows the routed layout of run 18,
+release 1.6, ``18_spares.png`` its spare cells alone over the outline and
+the SRAMs, ``17_spares.png`` those of release 1.5, and
+``15_eco_layout.png`` the placed cells of run 15's ECO layout with the
+cells that the ECO added in red. The first and second rows of run 16 are
+layouts that the record describes; their WNS is the flow's at the tree
+stage and sign-off's at 1 GHz. The first two rows of run 18 give the
+flow's figures after the ECO stage; layout A's area is counted from its
+DEF as sign-off counts it.
