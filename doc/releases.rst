@@ -62,6 +62,12 @@ adds its run record.
        ``signoff/rast_tile.toml`` (900 MHz)
      - SIGNOFF PASS at both grades with the release bars
      - ``runs/17_release_1_5.rst``
+   * - 1.6
+     - ``9a47d93``
+     - ``signoff/rast_tile_1ghz.toml`` (1 GHz) and
+       ``signoff/rast_tile.toml`` (900 MHz)
+     - SIGNOFF PASS at both grades with the release bars
+     - ``runs/18_release_1_6.rst``
 
 1.1 Views
 ---------
@@ -184,8 +190,15 @@ the SRAMs' assumed power.
      - +33.5 at 1 GHz, +144.5 at 900 MHz
      - +6.6
      - 414,775
+   * - 1.6
+     - 88,314
+     - 12,942.5
+     - 94.71 at 1 GHz, 87.35 at 900 MHz
+     - +29.4 at 1 GHz, +140.4 at 900 MHz
+     - +6.0
+     - 427,584
 
-Releases 1.0 to 1.3 run ``clk_core`` at 900 MHz. Releases 1.4 and 1.5 are
+Releases 1.0 to 1.3 run ``clk_core`` at 900 MHz. Releases 1.4 to 1.6 are
 one layout each, built to 1 GHz and signed off at 1 GHz and at 900 MHz.
 
 3 Rebuilding a release
@@ -516,3 +529,52 @@ signed off at both grades. The spare stage runs between global placement
 and scan stitching (``make spares``). ``release/1.5/`` keeps the text
 views and manifest (28 files), and ``rebuilt`` compares them with the views
 just built.
+
+10 Release 1.6
+==============
+
+10.1 Change
+-----------
+
+Release 1.6 mends two faults of release 1.5's RTL in a new layout. The
+lanes drop alpha below 1/255 and blend every other alpha rounded to
+1/256, from a 12-bit exponential table (specification, sections 3.3 and
+3.7), where release 1.5 dropped every alpha below 2/256, truncated the
+rest and lost contributions from 1/255 to about 0.0098. The held buses of
+the clock crossings change only at an edge that flips their qualifier, in
+a core or register reset too (section 8), where a core reset could
+change the counter snapshot bus while the register block took it. The
+image changes wherever faint splats contribute. The register map, the
+ID (0x5241_0208), the cycle behaviour, the outline, the LEF pins and the
+pin map, the constraints of both grades, the limits, the goals, the spare
+clusters and the revision field are release 1.5's. The layout flow
+places the shared reset inverter of the port gates at ``core_rst_n`` and
+the gates at their ports, and routes clock nets that feed tree buffers
+and clock gates alone on the trunk layers (runs/18, section 4).
+
+10.2 Sign-off
+-------------
+
+A fresh clone of ``3e80102`` ran ``make signoff SIGNOFF_ARGS=--release``
+with ``-j4 THREADS=4 SIGNOFF_THREADS=7`` (132 minutes), which built the
+layout, the views and the release and signed them off with
+``signoff/rast_tile_1ghz.toml`` and ``signoff/rast_tile.toml``. Both gave
+SIGNOFF PASS (30 passed, faults 13 of 13, rebuilt 28 of 28, record 20 of
+20), and every own and release check passed. The record was written
+before on the working build of the same layout with ``signoff run CONFIG
+--record --only
+size,placement,bench,slack,power,routing,constrained,exceptions,goals``.
+The run is run 18 (``runs/18_release_1_6.rst``).
+
+10.3 Rebuild
+------------
+
+.. code-block:: sh
+
+   git worktree add ../rast-1.6 3e80102
+   cd ../rast-1.6
+   ln -s /path/to/empty/scratch build
+   make -j4 signoff THREADS=4 SIGNOFF_THREADS=7 SIGNOFF_ARGS=--release
+
+``release/1.6/`` keeps the text views and manifest (28 files), and
+``rebuilt`` compares them with the views just built.
